@@ -1,0 +1,94 @@
+Chebba-PID design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets,
+clock and power plans and the design's own hazards. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusarg (``+test=NAME``
+of ``tb/chebba_pid_tb.sv``). The status of each test or run is kept in
+the README's results table and in ``runs/``.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 22 22
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - A slot is 256 bits and the tracklet fills all of them, so ``trk_in_last`` has no room in the buffer. A track of layers 0 to 4 followed by 100 idle cycles cannot be closed by the read side, and its result comes about 116 cycles after the last beat, against 20.
+     - A flag array in flip-flops beside the buffer keeps each slot's last, first and configuration flags, written with the words and read with the late word.
+     - Bench run ``latency``: a missing-layer track followed by idle input, latency checked against 20.
+   * - 2
+     - A reset between a tracklet's two beats misframes the stream. Beat 1 of the interrupted tracklet is taken as a beat 0, and a charge 11 of 448 to 511 or 960 to 1023 puts layer code 7 into the header, so data overwrites gains or table entries.
+     - ``trk_in_sop`` marks beat 0 of every packet. After a reset or a framing error the ingress discards beats until the next beat with ``trk_in_sop``.
+     - Bench run ``reset``: a reset between the beats with charge 11 = 500, then exact results of the following tracks with the configuration unchanged.
+   * - 3
+     - At 6 lanes with six consecutive bins in one macro, successive cycles alternated between the north and south channels, and a lane's bus would detour about 2.1 mm around the macro column.
+     - Bins are interleaved in groups of three across the low and high macros, so any six consecutive bins come half from each channel.
+     - Trial synthesis at 6 and 12 lanes (``runs/``); the bin map of the reference model, whose self-test checks that every lane draws from one channel at both widths.
+   * - 4
+     - With a lost ``trk_in_last`` or repeated layers, nine tracklets of ratio +32,767 sum to 294,903, which 19 bits hold as -229,385. The sum clips to -128 instead of +127, and the flag is cleared.
+     - A track also closes before a tracklet whose layer is not above the previous one, so a track has at most six tracklets and the 19-bit sum is exact.
+     - Bench run ``layers``: repeated and out-of-order layers, a missing ``trk_in_last`` and ratios of +32,767, against the model.
+   * - 5
+     - A lane channel of 784 x 260 um was to hold 720 gain flip-flops, the read registers, six multipliers, the gain select and the macros' hold cells: about 120,000 um2 or 70% after the clock tree and repair, while the logic column sat near 24%.
+     - The gain registers and gain select move to the logic column at the channel mouths, and ``gs`` carries each lane's selected gain into the channel.
+     - Density per floorplan region on the placed database from ``scripts/region_density.tcl``; the global-route congestion map once it exists.
+   * - 6
+     - A stage budget of 6.5 ns was too generous. At the slow corner 7.5 ns less 0.22 ns of uncertainty, 0.49 ns of clock to output, 0.37 ns of setup and about 0.10 ns of clock variation leaves 6.3 ns derated, or 6.0 ns of library delay.
+     - The budget is 6.0 ns, and the spare cycles go to the cluster maximum (``cl3``) and the fraction multiply (``th2``).
+     - Stage report at placement, and on the routed database later.
+   * - 7
+     - The core was sized from the area before scan replacement. About 4,000 flip-flops grow by 14.5 um2 each, which adds about 58,000 um2 after sizing and takes placement to about 56%.
+     - The 52% is taken on the netlist after scan replacement.
+     - The floorplan check in CI reads utilization on the placed database, after scan replacement.
+   * - 8
+     - A reset of the block alone clears the gain and threshold registers while the tables keep their contents. The next tracklets are processed at once, with zero gains and a zero trigger threshold, so every track is flagged and the decision unit takes the results as valid. Packets still in the buffer are lost without notice.
+     - Gain and threshold registers have no reset, so a reset keeps the applied configuration. The interface document states this and that buffered packets must be sent again.
+     - Bench run ``reset``: a configured block reset in mid-traffic and not reloaded, then exact results of the following tracks.
+   * - 9
+     - Track A (tag 5) has layers 0, 1 and 2, and its layer 2 tracklet arrives without ``trk_in_sop``, so it is discarded with its ``trk_in_last``. Track B (tag 9) starts at layer 3, which is above layer 1, so B's ratios are added to A's sum and one result with layers 0, 1, 3, 4 and 5 comes out.
+     - A track also closes when the tag changes. The ingress marks the tracklet that opens a track, and the combiner closes the old track in that tracklet's part-0 cycle, so a single-tracklet track can still close at its own ``trk_in_last``.
+     - Bench run ``layers``: the case as stated, two results expected.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 22 22
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 10
+     - A configuration packet stops the read side for about 14 cycles. At 12 lanes the read rate equals the peak input rate, so the backlog stays until the input pauses, and reloading both tables during traffic fills most of the buffer.
+     - The interface document states the cost, and tables are meant to be loaded while the input is idle.
+     - Bench run ``config`` measures the stall per packet (``FIGURE config_stall_cycles``); run ``backpressure`` loads both tables during traffic until ``trk_in_ready`` falls.
+   * - 11
+     - With the late window starting at bin 8, the three-bin sums starting at bins 8 and 9 are never formed if the search runs only on the late half.
+     - The search runs on every part and carries its maximum and position.
+     - Bench run ``extremes``: late window from bin 8 with a cluster in bins 8 to 10.
+   * - 12
+     - The largest product is 1023 x 1023 / 512 rounded, 2044, below 2047, so an 11-bit saturation clamp can never engage and is dead logic.
+     - No clamp. A bench assertion shows the bound.
+     - Bench run ``extremes``: largest charges and gains, with the assertion.
+   * - 13
+     - The latency count assumed bank 0 written from the input register at edge 1. When the read side holds a bank, the word is written one cycle later.
+     - The plan states 17 cycles, or 18 with the bank phase.
+     - Bench run ``latency`` in both bank phases (``FIGURE track_latency_cycles``).
+   * - 14
+     - A per-lane copy of a binary select drives 30 mux pins, over the library's fanout limit of 8 per net.
+     - Both limits are stated: 8 per net and 24 loads per register. Selects that reach all lanes are cloned from placed timing, and the reset network is a buffered tree outside the register rule.
+     - The project's fanout script on the routed netlist and the sign-off electrical check (later work).
+   * - 15
+     - Data-in hold on the 256x64 macros is about 1.05 ns at the slow corner, not 0.85 ns, and one delay cell gives about 0.71 ns early-derated.
+     - About two delay cells per data pin, counted in the channel area.
+     - Hold at every corner in the sign-off timing of the routed database (later work).

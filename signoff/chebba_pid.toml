@@ -1,0 +1,48 @@
+# Chebba-PID sign-off configuration
+
+include = "signoff/chebba_pid.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/chebba_pid_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/chebba_pid_scan_shift.sdc"]
+
+# scan is stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the scan ports stand in the RTL with scan_out tied low"
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "in test mode the synchronizer is bypassed and the tester drives the flip-flops' resets directly"
+
+[power]
+workload = "test=workload"
