@@ -227,8 +227,8 @@ Reset against a beat                                 No beat is accepted while `
 Reset against the block's state                      See `Reset`_.
 ===================================================  ==========================================================
 
-Each configuration packet stops the read side for about 14 cycles, plus one
-cycle for each table entry that it writes. At the full input rate the read
+Each configuration packet stops the read side for about 11 cycles at 12
+lanes, plus one cycle for each table entry that it writes. At the full input rate the read
 side has no spare cycles, so that stall stays as a backlog in the buffer
 until the input pauses. Load the tables while the input is idle: loading
 both tables (64 packets) during traffic fills most of the 256 slots.
