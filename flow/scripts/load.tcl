@@ -1,0 +1,169 @@
+# Chebba-PID flow setup and checks
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set flow_dir $::env(FLOW_DIR)
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set sdc_file [file normalize [file dirname [info script]]/../../constraints/chebba_pid_flow.sdc]
+
+# physical views
+proc read_physical {} {
+  global platform_dir sram_dir sram_masters
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+}
+
+# timing views
+# The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Find one instance of a master whose name matches a pattern.
+proc find_macro {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master_name matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Read the constraints and stop at any STA warning raised while reading them,
+# so that a name that matches nothing fails the stage.
+proc read_constraints {} {
+  global sdc_file
+  set ::sdc_warnings {}
+  rename ::sta::sta_warn ::sta::sta_warn_reported
+  proc ::sta::sta_warn {id message} {
+    lappend ::sdc_warnings "STA-$id $message"
+    ::sta::sta_warn_reported $id $message
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_reported ::sta::sta_warn
+  if {$failed} {
+    error "constraints: $message"
+  }
+  if {[llength $::sdc_warnings]} {
+    error "constraints raised [llength $::sdc_warnings] warnings:\n[join $::sdc_warnings \n]"
+  }
+}
+
+# Stop unless every macro lies inside the core, on the manufacturing grid and
+# on whole sites, and overlaps no other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set checked {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$value % $grid} {
+        lappend faults "$name is off the manufacturing grid"
+        break
+      }
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width} {
+      lappend faults "$name is off the site grid"
+    }
+    foreach other $checked {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    lappend checked $inst
+  }
+  if {[llength $faults]} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "Macros: [llength $checked] inside the core, on grid, without overlap"
+}
+
+# Stop unless every supply pin of every instance is on a supply net of its kind.
+proc check_supply_pins {} {
+  set faults {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ne "POWER" && $kind ne "GROUND"} {
+        continue
+      }
+      incr count
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] unconnected supply pins, among them:\n[join [lrange $faults 0 19] \n]"
+  }
+  puts "Supply pins: all $count connected"
+}
+
+# Stop unless every instance is placed.
+proc check_placed {} {
+  set unplaced {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      lappend unplaced [$inst getName]
+    }
+  }
+  if {[llength $unplaced]} {
+    error "[llength $unplaced] instances are not placed, among them:\n[join [lrange $unplaced 0 19] \n]"
+  }
+  puts "Placement: every instance placed"
+}
+
+# Stop at any unconstrained timing endpoint. Scan inputs that nothing drives
+# yet are left out, because the chains are stitched after placement.
+proc check_unconstrained {} {
+  set block [ord::get_db_block]
+  set unconstrained {}
+  foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+    foreach pin_name [lrange $finding 1 end] {
+      if {[regexp {^(.*)/(SCD|SCE)$} $pin_name -> inst_name mterm_name]} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst ne "NULL" && [[$inst findITerm $mterm_name] getNet] eq "NULL"} {
+          continue
+        }
+      }
+      lappend unconstrained $pin_name
+    }
+  }
+  if {[llength $unconstrained]} {
+    error "[llength $unconstrained] unconstrained endpoints, among them:\n[join [lrange $unconstrained 0 19] \n]"
+  }
+  puts "Endpoints: none unconstrained"
+}

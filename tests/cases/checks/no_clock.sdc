@@ -1,0 +1,3 @@
+# No clock
+
+set_load 0.020 [all_outputs]
