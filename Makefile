@@ -31,11 +31,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place FORCE
+.PHONY: all synth floorplan place place-reports FORCE
 all: place
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
-place: $(FLOW_DIR)/3_place.odb
+place: $(FLOW_DIR)/3_place.odb place-reports
 
 # synthesis
 $(FLOW_DIR)/stamps/synth.md5: FORCE
@@ -65,3 +65,10 @@ $(FLOW_DIR)/stamps/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.md5
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 	STAGE=3_place klayout -zz -r flow/scripts/image.py 2>&1 | tee $(FLOW_DIR)/logs/3_place_image.log
+
+# stage report and density by region on the placed database
+place-reports: $(FLOW_DIR)/3_place.odb
+	CHEBBA_ODB=$< CHEBBA_STAGE_REPORT=$(FLOW_DIR)/reports/3_place_stages.rpt \
+		$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place_stages.log
+	CHEBBA_ODB=$< CHEBBA_DENSITY_REPORT=$(FLOW_DIR)/reports/3_place_regions.rpt \
+		$(OPENROAD) scripts/region_density.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place_regions.log

@@ -1,0 +1,70 @@
+Chebba-PID runs
+===============
+
+One row per run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with the flow's estimate of parasitics at the stage
+reached; hold is not repaired before the clock tree. Runs are named after
+the record that describes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - r01 trial synthesis, 12 lanes
+     - 3e18849
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 35,113
+     - 930,310
+     - ``r01_trial_synthesis.rst``
+   * - r01 trial synthesis, 6 lanes
+     - 3e18849
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 22,000
+     - 802,329
+     - ``r01_trial_synthesis.rst``
+   * - r02a placement, stock steps
+     - 3e18849
+     - placement
+     - -0.623
+     - -0.722
+     - not repaired
+     - --
+     - --
+     - --
+     - --
+     - ``r02_placement.rst``
+   * - r02b placement, read registers at the macro pins
+     - 9ac83e6
+     - placement
+     - +0.009
+     - 0.000
+     - -0.541
+     - --
+     - --
+     - 36,974
+     - 1,015,982
+     - ``r02_placement.rst``
+
+Cells count standard cells without the six macros (synthesis: as Yosys
+reports them, buffers and ties included; placement: every placed standard
+cell, ties included). Area includes the macros (428,976 um2).
