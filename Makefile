@@ -60,7 +60,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.md5
 
 # placement and setup repair
 $(FLOW_DIR)/stamps/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/image.py $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/share_ties.tcl flow/scripts/image.py $(SDC_FILES))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.md5
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
@@ -72,3 +72,22 @@ place-reports: $(FLOW_DIR)/3_place.odb
 		$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place_stages.log
 	CHEBBA_ODB=$< CHEBBA_DENSITY_REPORT=$(FLOW_DIR)/reports/3_place_regions.rpt \
 		$(OPENROAD) scripts/region_density.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place_regions.log
+
+# tests that CI runs
+.PHONY: test test-model test-function test-flow test-checks
+test: test-model test-function test-flow test-checks
+	@echo "make test: every check passed"
+
+test-model:
+	python3 model/chebba_model.py --self-test
+	python3 model/gen_cases.py --check
+
+test-function:
+	signoff run signoff/chebba_pid.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+test-flow: place
+	signoff run signoff/chebba_pid.toml --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
+	CHEBBA_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_DIR)/logs/floorplan_check.log
+
+test-checks: place
+	bash tests/checks/run.sh

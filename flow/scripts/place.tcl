@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# shared tie cells
+source [file join [file dirname [info script]] share_ties.tcl]
+
 # read registers at the macro pins
 # Move every register that an SRAM output reaches through its bank mux to the
 # middle of the pins that feed it. The read takes 5.3 ns of the period at the
