@@ -64,6 +64,17 @@ the record that describes them.
      - 36,974
      - 1,015,982
      - ``r02_placement.rst``
+   * - r02c placement, shared tie cells
+     - 78a181f
+     - placement
+     - +0.010
+     - 0.000
+     - -0.537
+     - --
+     - --
+     - 32,517
+     - 983,649
+     - ``r02_placement.rst``
 
 Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard

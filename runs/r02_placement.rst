@@ -66,6 +66,23 @@ channel mouths worked.
 
 .. image:: img/r02_3_place.png
 
+r02c: shared tie cells
+----------------------
+
+Of the 36,974 placed cells of r02b, 5,803 were tie cells, one for each
+tied pin (mostly the reset pins of registers without a functional reset).
+``flow/scripts/share_ties.tcl`` now gathers up to eight loads within a
+30 um bucket on one tie cell after global placement, which keeps each tie
+net short and within the library's fanout limit of 8::
+
+    Tie sharing: sg13g2_tiehi kept 1251 cells, removed 3890
+    Tie sharing: sg13g2_tielo kept 84 cells, removed 570
+
+The placed count fell to 32,517 cells and the area to 983,649 um2 (51%),
+with worst slack +0.010 ns and TNS 0 at the slow corner. The starting
+utilization is still taken at placement entry, before the sharing, where
+it is 51.77%.
+
 Open after this run: the clock tree and hold repair, scan stitching, the
 cloning of the registers that reach all lanes (``rd_layer_q`` and
 ``m2_part_q`` lead the worst paths above and have hundreds of loads), and
