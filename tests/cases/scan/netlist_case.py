@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+# Scan chain netlist cases
+
+import re
+import sys
+
+modes = ("cut", "skip", "stray", "clone")
+if len(sys.argv) != 6 or sys.argv[4] not in modes:
+    sys.exit(f"usage: netlist_case.py NETLIST CHAINS OUTPUT {'|'.join(modes)} CHAIN")
+netlist_file, chains_file, output_file, mode, chain = sys.argv[1:]
+
+# read the chain list
+chains = {}
+current = None
+with open(chains_file) as lines:
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            current = words[1]
+            chains[current] = []
+        elif current is not None:
+            chains[current].append(words[0])
+flops = chains.get(chain, [])
+if len(flops) < 8:
+    sys.exit(f"chain {chain} is missing or too short")
+middle = len(flops) // 2
+
+with open(netlist_file) as netlist:
+    text = netlist.read()
+
+
+# Return the span of one flip-flop's instance in the netlist.
+def instance_span(name):
+    header = re.compile(r"^ *sg13g2_sdf\w+ +\\?" + re.escape(name) + r" +\(", re.M)
+    found = header.search(text)
+    if not found:
+        sys.exit(f"no flip-flop {name} in {netlist_file}")
+    return found.start(), text.index(");", found.end()) + 2
+
+
+# Return the net on one pin of a flip-flop.
+def pin_net(name, pin):
+    start, end = instance_span(name)
+    found = re.search(r"\." + pin + r"\(([^()]*)\)", text[start:end])
+    if not found:
+        sys.exit(f"{name} has no pin {pin}")
+    return found.group(1)
+
+
+# Return an instance's text with one pin on another net.
+def with_pin(instance, pin, net):
+    return re.sub(r"\." + pin + r"\([^()]*\)", lambda match: f".{pin}({net})", instance, count=1)
+
+
+# Return a copy of a flip-flop under a new name, with its output open.
+def copy_of(name, new_name):
+    start, end = instance_span(name)
+    instance = text[start:end].replace(name, new_name, 1)
+    return "\n" + with_pin(instance, "Q", "")
+
+
+target = flops[middle]
+start, end = instance_span(target)
+if mode == "cut":
+    # Tie the scan data pin of the middle flip-flop low.
+    text = text[:start] + with_pin(text[start:end], "SCD", "1'b0") + text[end:]
+    print(f"chain {chain}: scan data of {target} tied low")
+elif mode == "skip":
+    # Connect the flip-flop after the middle one to the one before it, so
+    # that the chain is one flip-flop shorter.
+    following = flops[middle + 1]
+    previous_net = pin_net(flops[middle - 1], "Q")
+    start, end = instance_span(following)
+    text = text[:start] + with_pin(text[start:end], "SCD", previous_net) + text[end:]
+    print(f"chain {chain}: {target} bypassed, {following} now follows {flops[middle - 1]}")
+elif mode == "stray":
+    # Add a flip-flop that no chain passes through.
+    text = text[:end] + with_pin(copy_of(target, target + "_stray"), "SCD", "1'b0") + text[end:]
+    print(f"chain {chain}: {target}_stray added beside the chain")
+else:
+    # Add a clone that shares the scan data of its original.
+    text = text[:end] + copy_of(target, target + "_clone1") + text[end:]
+    print(f"chain {chain}: {target}_clone1 added beside its original")
+
+with open(output_file, "w") as output:
+    output.write(text)

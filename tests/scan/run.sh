@@ -1,0 +1,82 @@
+#!/bin/bash
+# Chebba-PID scan shift simulation tests
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+flow_dir=${FLOW_DIR:-$root/build/flow}
+good=${1:-$flow_dir/3_place.odb}
+chains=${2:-$flow_dir/reports/scan_chains.txt}
+work=${SCAN_TEST_DIR:-$flow_dir/scan_tests}
+simulate=$root/scripts/scan_shift_sim.sh
+passed=0
+failed=0
+
+mkdir -p "$work"
+echo "good netlist: $good"
+echo "chains: $chains"
+echo "work folder: $work"
+
+# Record one result line
+result() {
+  if [ "$1" = pass ]; then
+    passed=$((passed + 1))
+    echo "PASS  $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $2: $3"
+  fi
+}
+
+# Run the simulation and compare its exit status and output with the expectation
+check() {
+  local name=$1 status=$2 pattern=$3
+  shift 3
+  echo "running $name"
+  SCAN_SIM_DIR=$work/$name "$simulate" "$@" > "$work/$name.log" 2>&1
+  local actual=$?
+  if [ $actual -ne "$status" ]; then
+    result fail "$name" "exit $actual, expected $status (log $work/$name.log)"
+  elif ! grep -Eq -- "$pattern" "$work/$name.log"; then
+    result fail "$name" "no line matches '$pattern' (log $work/$name.log)"
+  else
+    result pass "$name"
+  fi
+}
+
+# Alter one chain in a copy of the good netlist, then run the simulation on it
+check_case() {
+  local name=$1 mode=$2 chain=$3 status=$4 pattern=$5
+  rm -f "$work/$name.v"
+  if ! python3 "$root/tests/cases/scan/netlist_case.py" "$good_netlist" "$chains" "$work/$name.v" "$mode" "$chain" \
+      > "$work/$name.case.log" 2>&1; then
+    result fail "$name" "no netlist made (log $work/$name.case.log)"
+    return
+  fi
+  cat "$work/$name.case.log"
+  check "$name" "$status" "$pattern" "$work/$name.v" "$chains"
+}
+
+# good netlist
+check good 0 "^scan: 8 passed, 0 failed" "$good" "$chains"
+good_netlist=$good
+if [ -f "$work/good/netlist.v" ]; then
+  good_netlist=$work/good/netlist.v
+fi
+
+# broken chains, which must fail on their own chain alone
+check_case cut_link cut 3 1 "^scan: 7 passed, 1 failed"
+grep -q "^chain 3: .*FAIL" "$work/cut_link.log" || result fail "cut_link chain" "chain 3 did not fail"
+check_case skipped_flop skip 5 1 "^scan: 7 passed, 1 failed"
+grep -q "^chain 5: .*FAIL" "$work/skipped_flop.log" || result fail "skipped_flop chain" "chain 5 did not fail"
+
+# flip-flops beside the chains
+check_case stray_flop stray 1 1 "_stray is on no chain"
+check_case clone clone 2 0 "1 clones beside their originals"
+
+# bad inputs
+grep -v '^chain 6 ' "$chains" > "$work/missing_chain.txt"
+check missing_chain 1 "the list has 7 chains" "$good_netlist" "$work/missing_chain.txt"
+check missing_netlist 2 "cannot run: missing file" "$work/none.v" "$chains"
+
+echo "scan shift tests: $passed passed, $failed failed"
+[ $failed -eq 0 ]
