@@ -58,6 +58,9 @@ dict for {inst points} $read_sources {
 }
 puts "Read registers: [dict size $read_sources] moved to their macro pins"
 
+# scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -match_cell_footprint
