@@ -1,12 +1,7 @@
 # Chebba-PID floorplan check
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $root scripts common.tcl]
 
 set odb_file [setting CHEBBA_ODB $root/build/flow/3_place.odb]
 set flow_dir [setting CHEBBA_FLOW_DIR $root/flow]

@@ -1,12 +1,7 @@
 # Chebba-PID region density
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $root scripts common.tcl]
 
 set odb_file [setting CHEBBA_ODB $root/build/flow/3_place.odb]
 set report_file [setting CHEBBA_DENSITY_REPORT ""]
@@ -138,13 +133,5 @@ if {$failed} {
   lappend lines "PASS: every region found with rows"
 }
 
-set text [join $lines "\n"]
-puts $text
-if {$report_file ne ""} {
-  file mkdir [file dirname $report_file]
-  set stream [open $report_file w]
-  puts $stream $text
-  close $stream
-  puts "written to $report_file"
-}
+write_report $lines $report_file
 exit $failed

@@ -1,12 +1,7 @@
 # Chebba-PID stage report
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $root scripts common.tcl]
 
 set odb_file [setting CHEBBA_ODB $root/build/flow/3_place.odb]
 set sdc_file [setting CHEBBA_SDC $root/constraints/chebba_pid_func.sdc]
@@ -74,9 +69,11 @@ if {$spef_file ne ""} {
   set parasitics "SPEF $spef_file"
   read_spef $spef_file
 } elseif {$routed} {
+  # Extract with the slow corner's capacitance, and read the SPEF back so
+  # that the timer is annotated.
   set parasitics "extracted from the routed wires"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source [file join $root flow handoff corners.tcl]
+  extract_corner slow [file join [file dirname $odb_file] stage_report_slow.spef]
 } elseif {$guided} {
   set parasitics "estimated from global routing"
   source $platform/setRC.tcl
@@ -209,13 +206,5 @@ if {!$failed} {
   lappend lines "PASS: every planned stage has endpoints"
 }
 
-set text [join $lines "\n"]
-puts $text
-if {$report_file ne ""} {
-  file mkdir [file dirname $report_file]
-  set stream [open $report_file w]
-  puts $stream $text
-  close $stream
-  puts "written to $report_file"
-}
+write_report $lines $report_file
 exit $failed

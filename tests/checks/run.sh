@@ -1,0 +1,207 @@
+#!/bin/bash
+# Chebba-PID check script tests
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases/checks
+good_odb=${CHEBBA_ODB:-$root/build/flow/3_place.odb}
+work=$(mktemp -d "${TMPDIR:-/tmp}/chebba-checks.XXXXXX")
+openroad="timeout 1800 openroad -no_init -exit -threads 4"
+# "place" runs only the cases that a placed database serves, as CI does;
+# "all" also needs the clock-tree and final databases
+stages=${CHEBBA_CHECK_STAGES:-all}
+passed=0
+failed=0
+
+echo "good database: $good_odb"
+echo "cases for: $stages"
+echo "work folder: $work"
+
+# Record one result line
+result() {
+  if [ "$1" = pass ]; then
+    passed=$((passed + 1))
+    echo "PASS  $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $2: $3"
+  fi
+}
+
+# Escape a name for use in a pattern
+literal() {
+  sed 's/[][\\.*^$+?(){}|]/\\&/g' <<< "$1"
+}
+
+# Compare a finished run's exit status and output with the expectation
+judge() {
+  local name=$1 outcome=$2 pattern=$3 status=$4
+  if [ "$outcome" = pass ] && [ $status -ne 0 ]; then
+    result fail "$name" "exit $status, expected 0 (log $work/$name.log)"
+  elif [ "$outcome" = fail ] && [ $status -eq 0 ]; then
+    result fail "$name" "exit 0, expected a failure (log $work/$name.log)"
+  elif ! grep -Eq -- "$pattern" "$work/$name.log"; then
+    result fail "$name" "no line matches '$pattern' (log $work/$name.log)"
+  else
+    result pass "$name"
+  fi
+}
+
+# Run a check script and compare its exit status and output with the expectation
+check() {
+  local name=$1 outcome=$2 pattern=$3 script=$4
+  shift 4
+  env "$@" $openroad "$root/scripts/$script.tcl" > "$work/$name.log" 2>&1
+  judge "$name" "$outcome" "$pattern" $?
+}
+
+# Run a shell check script with arguments, in a work folder of its own
+check_shell() {
+  local name=$1 outcome=$2 pattern=$3 script=$4
+  shift 4
+  CHEBBA_XCHECK_WORK=$work/$name timeout 1800 "$root/scripts/$script" "$@" > "$work/$name.log" 2>&1
+  judge "$name" "$outcome" "$pattern" $?
+}
+
+# Run a check script on a bad input. The case only counts when the same rule
+# passed on the good input, which its good pattern finds in the good log.
+check_bad() {
+  local name=$1 good_log=$2 good_pattern=$3 pattern=$4 script=$5
+  shift 5
+  if ! grep -Eq -- "$good_pattern" "$work/$good_log.log"; then
+    result fail "$name" "the good run shows no '$good_pattern', so this case proves nothing"
+    return
+  fi
+  check "$name" fail "$pattern" "$script" "$@"
+}
+
+# Make a database from the good one with a case script
+mutate_odb() {
+  local name=$1
+  if ! CHEBBA_GOOD_ODB=$good_odb CHEBBA_BAD_ODB=$work/$name.odb \
+      $openroad "$cases/$name.tcl" > "$work/$name.mutate.log" 2>&1 || [ ! -f "$work/$name.odb" ]; then
+    result fail "$name" "the case script made no database (log $work/$name.mutate.log)"
+    return 1
+  fi
+}
+
+# Make a bad database from the good one with a case script, then check it
+check_bad_odb() {
+  local name=$1 good_log=$2 good_pattern=$3 pattern=$4 script=$5
+  shift 5
+  mutate_odb "$name" || return
+  check_bad "$name" "$good_log" "$good_pattern" "$pattern" "$script" CHEBBA_ODB="$work/$name.odb" "$@"
+  rm -f "$work/$name.odb"
+}
+
+# Check one floorplan rule on a bad database
+floorplan_case() {
+  check_bad_odb "$1" floorplan_good "^PASS  $2" "^FAIL  $2" floorplan_check
+}
+
+# floorplan check
+check floorplan_good pass "all rules passed" floorplan_check CHEBBA_ODB="$good_odb"
+check floorplan_no_database fail "does not exist" floorplan_check CHEBBA_ODB="$work/missing.odb"
+floorplan_case extra_area utilization
+floorplan_case wide_die "die aspect"
+floorplan_case rotate_macro "macro orientation"
+floorplan_case move_macro "macro positions"
+floorplan_case halo_cell "macro halo"
+floorplan_case remove_pin_blockage "macro pin blockage"
+floorplan_case move_pin "pin sides"
+floorplan_case top_metal_pin "signal layers"
+floorplan_case top_metal_wire "signal layers"
+floorplan_case top_routing_layer "top routing layer"
+floorplan_case plain_flop "scan flip-flops"
+floorplan_case break_chain "scan chains"
+
+# region density
+check density_good pass "every region found" region_density CHEBBA_ODB="$good_odb"
+check_bad_odb remove_macro density_good "every region found" "regions cannot be found" region_density
+check_bad_odb remove_channel_rows density_good "^north lane channel .*%$" "^north lane channel .*no rows" region_density
+
+# stage report
+check stages_good pass "every planned stage has endpoints" stage_report \
+  CHEBBA_ODB="$good_odb" CHEBBA_STAGE_REPORT="$work/stages_good.txt"
+check_bad_odb rename_stage stages_good "^cl3 +[1-9]" "no endpoint in .*cl3" stage_report
+check_bad_odb stray_register stages_good "^evt1 +[1-9]" "^  stray_flop_q/" stage_report CHEBBA_STRICT_STAGES=1
+check_bad cut_stage stages_good "^cl2 +[1-9]" "no endpoint in .*cl2" stage_report \
+  CHEBBA_ODB="$good_odb" CHEBBA_SDC="$cases/cut_stage.sdc"
+check_bad no_clock stages_good "^stage +endpoints" "cannot run" stage_report \
+  CHEBBA_ODB="$good_odb" CHEBBA_SDC="$cases/no_clock.sdc"
+
+# register fanout
+# Lower the limit below the count of the register with the most loads, which
+# heads the table, and expect that register among the failures. Then hide a
+# register's loads behind a buffer and two inverters and expect the same count.
+check fanout_all pass "^PASS: no register over" register_fanout \
+  CHEBBA_ODB="$good_odb" CHEBBA_FANOUT_LIMIT=100000 CHEBBA_FANOUT_SHOW=0
+read -r top_register top_loads < <(awk 'found {print; exit} /^register +loads$/ {found = 1}' "$work/fanout_all.log")
+top_loads=${top_loads:-1}
+top_bus=$(sed 's/\[[0-9]*\]/[*]/g' <<< "${top_register:-none}")
+check_bad fanout_low_limit fanout_all "^$(literal "${top_register:-none}") +$top_loads\$" \
+  "^$(literal "$top_bus") +[0-9]+ +$top_loads\$" \
+  register_fanout CHEBBA_ODB="$good_odb" CHEBBA_FANOUT_LIMIT=$((top_loads - 1))
+buffered_row=$(grep -m1 -E '^u_combiner\.pr_valid_q_reg +[0-9]+$' "$work/fanout_all.log")
+if mutate_odb buffer_register; then
+  check_bad buffer_register fanout_all "^u_combiner\.pr_valid_q_reg +[0-9]+$" "^$(literal "$buffered_row")\$" \
+    register_fanout CHEBBA_ODB="$work/buffer_register.odb" CHEBBA_FANOUT_LIMIT=1 CHEBBA_FANOUT_SHOW=0
+  rm -f "$work/buffer_register.odb"
+fi
+check fanout_no_database fail "does not exist" register_fanout CHEBBA_ODB="$work/missing.odb"
+
+# clock report
+if [ "$stages" = all ]; then
+  cts_odb=${CHEBBA_CTS_ODB:-$root/build/flow/4_cts.odb}
+  check clock_good pass "^utilization " clock_report CHEBBA_ODB="$cts_odb"
+  check_bad clock_no_tree clock_good "^slow +flip-flops" "no clock tree" clock_report CHEBBA_ODB="$good_odb"
+  check_bad clock_no_clock clock_good "^fast +flip-flops" "defines no clock" clock_report \
+    CHEBBA_ODB="$cts_odb" CHEBBA_SDC="$cases/no_clock.sdc"
+else
+  echo "NOT RUN  clock report cases: they need a clock-tree database (CHEBBA_CHECK_STAGES=all)"
+fi
+
+# hand-off views
+# The placed database has no routing, so it gives no GDS or SPEF.
+routed_odb=${CHEBBA_ROUTED_ODB:-$root/build/flow/6_final.odb}
+handoff() {
+  check "$1" "$2" "$3" handoff CHEBBA_HANDOFF_DIR="$work/handoff" "${@:4}"
+}
+handoff handoff_lef pass "chebba_pid\.lef \(" CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=lef
+handoff handoff_netlist pass "chebba_pid\.pg\.v \(" CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=netlist
+handoff handoff_liberty_placed pass "chebba_pid_fast\.lib \(" \
+  CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=liberty CHEBBA_CORNER=fast
+handoff handoff_sdc_placed pass "chebba_pid_scan_shift\.sdc \(" \
+  CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=sdc CHEBBA_MODE=scan_shift
+if [ "$stages" = all ]; then
+  handoff handoff_spef pass "chebba_pid_slow\.spef \(" CHEBBA_ODB="$routed_odb" CHEBBA_HANDOFF_VIEW=spef CHEBBA_CORNER=slow
+  handoff handoff_gds pass "chebba_pid\.gds \(" CHEBBA_ODB="$routed_odb" CHEBBA_HANDOFF_VIEW=gds
+  check_bad handoff_spef_unrouted handoff_spef "chebba_pid_slow\.spef \(" "has no routed wires" handoff \
+    CHEBBA_HANDOFF_DIR="$work/handoff" CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=spef CHEBBA_CORNER=slow
+  check_bad handoff_gds_unrouted handoff_gds "chebba_pid\.gds \(" "has no routed wires" handoff \
+    CHEBBA_HANDOFF_DIR="$work/handoff" CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=gds
+else
+  echo "NOT RUN  routed hand-off cases: they need the final database (CHEBBA_CHECK_STAGES=all)"
+fi
+handoff handoff_no_corner fail "CHEBBA_CORNER must be" CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=liberty CHEBBA_CORNER=typical
+
+# reset X check
+check_shell xcheck_good pass "^xcheck: PASS" xcheck_sim.sh "$good_odb"
+if ! grep -q "^PASS  netlist" "$work/xcheck_good.log"; then
+  result fail xcheck_untied_reset "the good run shows no '^PASS  netlist', so this case proves nothing"
+elif ! python3 "$cases/xcheck_untied_reset.py" "$work/xcheck_good/netlist.v" "$work/xcheck_untied_reset.v" \
+    > "$work/xcheck_untied_reset.mutate.log" 2>&1; then
+  result fail xcheck_untied_reset "the case script made no netlist (log $work/xcheck_untied_reset.mutate.log)"
+else
+  check_shell xcheck_untied_reset fail "reset asserted: res_valid is x" xcheck_sim.sh "$work/xcheck_untied_reset.v"
+fi
+if grep -q "^PASS  netlist" "$work/xcheck_good.log"; then
+  CHEBBA_XCHECK_SHIFT=8 check_shell xcheck_short_load fail "scan load: scan_out is .*x" xcheck_sim.sh \
+    "$work/xcheck_good/netlist.v"
+else
+  result fail xcheck_short_load "the good run shows no '^PASS  netlist', so this case proves nothing"
+fi
+check_shell xcheck_no_netlist fail "cannot run: .* does not exist" xcheck_sim.sh "$work/missing.v"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

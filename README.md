@@ -68,6 +68,39 @@ Each stage reads the previous stage's database and runs again only when the
 content of its inputs changes. `THREADS` (default 8) pins the thread count,
 so that runs repeat exactly. `build/` may be a link to a folder elsewhere.
 
+## Own checks
+
+The sign-off command judges the block. The scripts below measure what it
+does not, print their progress and exit non-zero when a rule fails or when
+they cannot run. They read the database that `CHEBBA_ODB` names, by default
+the latest stage under `build/flow`.
+
+| Script | What it measures |
+| --- | --- |
+| `scripts/floorplan_check.tcl` | Utilization after scan replacement, die aspect, macro set, orientation, positions and halos, pin sides, signal layers, top routing layer, scan flip-flops and chains |
+| `scripts/stage_report.tcl` | Worst setup slack and TNS of each pipeline stage at the slow corner, stages found by register prefix |
+| `scripts/region_density.tcl` | Standard-cell density of the west strip, both lane channels and the thirds of the logic column |
+| `scripts/register_fanout.tcl` | Loads of every register, counted through buffers and inverters, against the limit of 24 (the reset synchronizer is outside the rule) |
+| `scripts/clock_report.tcl` | Clock insertion delay and skew of flip-flops, buffer macros and table macros at the slow and fast corners, and utilization |
+| `scripts/scan_shift_sim.sh` | Shifts two patterns through every scan chain of a netlist and checks them at `scan_out` after exactly the chain length |
+| `scripts/xcheck_sim.sh` | Four-state Icarus simulation of the RTL and a netlist from an all-unknown start: after reset `trk_in_ready` and `res_valid` must be known and `res_data` must hold 0 until the first result |
+
+The X check delays flip-flop outputs by 0.1 ns in its own copy of the cell
+models, because with zero-delay cells a register behind clock buffers loses
+bits in Icarus. `tests/checks/run.sh` and `tests/scan/run.sh` run these
+scripts on good inputs and on bad copies made at run time, and each bad copy
+must fail. CI runs the cases that a placed database serves
+(`CHEBBA_CHECK_STAGES=place`) and says which it leaves out.
+
+## Hand-off views
+
+`make handoff` writes the views of `build/flow/6_final.odb` to
+`build/handoff/`: the GDS, the LEF abstract, the routed netlist with and
+without supply pins, Liberty at the slow and fast corners (each written in a
+session of its own with only that corner loaded), SPEF at both corners and
+the SDC of each mode. Integration notes are in
+[doc/integration.rst](doc/integration.rst).
+
 ## Layout of the repository
 
 | Folder | Contents |
