@@ -75,7 +75,30 @@ the record that describes them.
      - 32,517
      - 983,649
      - ``r02_placement.rst``
+   * - r02d placement with eight scan chains
+     - 2d4b601
+     - placement
+     - +0.007
+     - 0.000
+     - -0.502
+     - --
+     - --
+     - 33,704
+     - 992,280
+     - ``r02_placement.rst``
+   * - r03 first full pass (before chains and tie sharing)
+     - c7dcc48
+     - GDS, full sign-off run
+     - -0.333
+     - see record
+     - +0.016
+     - 0 after extra iterations
+     - 0 router violations
+     - about 38,900
+     - 1,159,265
+     - ``r03_first_full_pass.rst``
 
-Cells count standard cells without the six macros (synthesis: as Yosys
+Run r03 gives sign-off's figures (setup and hold at the worst corner, with
+extracted parasitics). Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).

@@ -83,7 +83,27 @@ with worst slack +0.010 ns and TNS 0 at the slow corner. The starting
 utilization is still taken at placement entry, before the sharing, where
 it is 51.77%.
 
-Open after this run: the clock tree and hold repair, scan stitching, the
+r02d: scan chains stitched
+--------------------------
+
+The place stage now stitches eight chains after global placement
+(``flow/scripts/scan_stitch.tcl``): a serpentine through the flip-flops in
+30.24 um bands, split into chains of 618 or 619, with the synchronizer's
+two stages kept together and never at a chain's end. Every scan enable pin
+joins the net that already fed the clock gates' test enables. Run in a
+fresh clone at 8 threads::
+
+    Scan chains
+      4947 flip-flops, 129.2 mm between flip-flops and 18.0 mm to the ports
+    worst slack max 0.007
+    tns max 0.000
+    Design area 992280 um^2 52% utilization.
+
+The scan enable tree and the chain wiring added about 1,200 buffers (33,704
+placed cells). The floorplan check reports "8 chains of 618 to 619
+flip-flops", and the scan shift simulation passes on every chain.
+
+Open after this run: the clock tree and hold repair, the
 cloning of the registers that reach all lanes (``rd_layer_q`` and
 ``m2_part_q`` lead the worst paths above and have hundreds of loads), and
 routing. The ``ac1`` and ``gs`` stages have the least margin; both carry a

@@ -7,29 +7,34 @@ forms window sums and a cluster test, looks up a log-likelihood ratio per
 layer, and maps the sum over the layers to a probability and a trigger flag
 for the decision unit. A 144-bit event-data bus of the readout chain passes
 through in two register stages. The block is hardened flat in IHP SG13G2 at
-133 MHz (7.5 ns) with one clock, full scan and clock gating, about 37,000
+133 MHz (7.5 ns) with one clock, full scan and clock gating, about 34,000
 placed standard cells and six SRAM macros.
 
-![Placed layout, run r02b](runs/img/r02_3_place.png)
+![Routed layout of the first full pass, run r03](runs/img/r03_6_final.png)
 
-The block is **not signed off**. It is placed on its floorplan at 7.5 ns;
-the clock tree, routing and the full sign-off run are still open.
+The block is **not signed off**, and the RTL is not frozen yet. The design is placed
+on its floorplan at 7.5 ns with eight scan chains (run r02d). A first full
+pass through clock tree, routing and GDS (run r03) was routed without router
+violations and passed LVS, but started from a placement without scan chains,
+and its sign-off run failed on the classes listed in `signoff/pending`. The
+full rerun of the committed flow with `make signoff` is open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.009 ns (TNS 0), ideal clocks | r02b, 9ac83e6 |
-| Clock, slow corner, signed off | 7.5 ns with OCV, hold at fast | not run | open |
+| Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | -0.333 ns setup (18 endpoints, th1 stage), hold +0.016 ns | r03, first pass, not the committed flow |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
-| Starting utilization after scan replacement | 52% | 51.77% at floorplan, 53% placed | r02b, 9ac83e6 |
-| Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02b, 9ac83e6 |
-| Placed cells | about 31,000 | 36,974 | r02b, 9ac83e6 |
-| Register fanout after routing | at most 24 loads | not routed yet | open |
-| Static IR drop | 3% per rail | not run | open |
-| Scan | eight chains, full scan | every flip-flop a scan flip-flop; chains not stitched yet | open |
+| Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
+| Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
+| Placed cells | about 31,000 | 33,704 | r02d, 2d4b601 |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 618 to 619; shift simulation passes | r02d, 2d4b601 |
+| Register fanout after routing | at most 24 loads | 61 registers over 24 before cloning; 24 at most after cloning in the first pass | r03 |
+| Static IR drop | 3% per rail | not measured (the workload failed on r03's netlist) | open |
+| Routing, LVS | clean | 0 router violations, LVS passed | r03 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
@@ -55,13 +60,18 @@ the committed cases against it, the sign-off command's function checks
 (`lock`, `design`, `bench`, `mutants`), the flow through placement, the
 sign-off command's early run on the placed database, and the project's own
 floorplan, stage and density scripts with their bad-input tests. CI runs it
-through `.ci/run`.
+through `.ci/run`. `make signoff` builds the flow to GDS and runs the
+sign-off command and every own script on the final database, and writes a
+summary of the verdicts to `build/flow/reports/signoff_summary.txt`.
 
 | Command | What it does |
 | --- | --- |
 | `make synth` | ORFS synthesis to `build/flow/1_synth.v` |
 | `make floorplan` | Floorplan, scan replacement and power grid, `build/flow/2_floorplan.odb` |
 | `make place` | Placement, repair and the stage and density reports, `build/flow/3_place.odb` |
+| `make cts`, `make route`, `make final` | Clock tree with cloning, routing, fill and GDS (`build/flow/6_final.gds`) |
+| `make handoff` | Hand-off views in `build/handoff/` |
+| `make signoff` | The sign-off command and the own scripts on the final database |
 | `make test` | Everything that CI checks |
 
 Each stage reads the previous stage's database and runs again only when the
