@@ -44,7 +44,7 @@ placement      PASS
 routing        PASS     0 router violations, no opens or shorts
 antenna        PASS
 grid, macros   PASS
-lvs            PASS
+lvs            PASS     every pin and port on its net
 corners        PASS
 parasitics     PASS
 sdc            PASS
@@ -58,7 +58,9 @@ slack          FAIL     setup -0.333 ns at slow, func: ac2_window_q[34] to th1_l
 electrical     FAIL     87 pins over the slew limit (worst 3.39 ns against 2.51), 41 over the capacitance limit (433 fF against 300)
 clocks         FAIL     clock pin slew 445 ps at typical against 150, 41 pins behind one clock gate (rd_packet_early_q)
 crossings      FAIL     scan_shift: inputs with no budget in that mode (trk_in_*, evt_in) are taken as asynchronous and have no [[crossing]] entry
-drc            --       not finished when this record was written
+drc            PASS     the kit's deck, main and extra rules, no marker (47 minutes on 4 cores)
+goals          PASS     the four bench figures within their limits
+record         ERROR    runs/signoff.csv has no row yet
 =============  =======  ==========================================================================================
 
 Diagnosis and what follows

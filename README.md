@@ -15,7 +15,7 @@ placed standard cells and six SRAM macros.
 The block is **not signed off**, and the RTL is not frozen yet. The design is placed
 on its floorplan at 7.5 ns with eight scan chains (run r02d). A first full
 pass through clock tree, routing and GDS (run r03) was routed without router
-violations and passed LVS, but started from a placement without scan chains,
+violations and passed DRC and LVS, but started from a placement without scan chains,
 and its sign-off run failed on the classes listed in `signoff/pending`. The
 full rerun of the committed flow with `make signoff` is open.
 
@@ -34,7 +34,7 @@ full rerun of the committed flow with `make signoff` is open.
 | Scan | eight chains, balanced within one flip-flop | 8 chains of 618 to 619; shift simulation passes | r02d, 2d4b601 |
 | Register fanout after routing | at most 24 loads | 61 registers over 24 before cloning; 24 at most after cloning in the first pass | r03 |
 | Static IR drop | 3% per rail | not measured (the workload failed on r03's netlist) | open |
-| Routing, LVS | clean | 0 router violations, LVS passed | r03 |
+| Routing, DRC, LVS | clean | 0 router violations; the kit's DRC deck and LVS pass | r03 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
