@@ -73,9 +73,50 @@ place-reports: $(FLOW_DIR)/3_place.odb
 	CHEBBA_ODB=$< CHEBBA_DENSITY_REPORT=$(FLOW_DIR)/reports/3_place_regions.rpt \
 		$(OPENROAD) scripts/region_density.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place_regions.log
 
+.PHONY: cts route eco final gds route-reports
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+# register cloning, clock tree, and setup and hold repair
+$(FLOW_DIR)/stamps/cts.md5: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/clone.tcl flow/scripts/cts.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.md5
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+
+# global route, repair, antennas and detailed route
+$(FLOW_DIR)/stamps/route.md5: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/route.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.md5
+	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+
+# timing repair on the routed wires
+$(FLOW_DIR)/stamps/eco.md5: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/stamps/eco.md5
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco.log
+
+# fill, final checks, netlist, DEF and GDS
+$(FLOW_DIR)/stamps/final.md5: $(FLOW_DIR)/5_eco.odb FORCE
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/finish.tcl flow/scripts/image.py $(SDC_FILES))
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/stamps/final.md5
+	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+	STAGE=6_final klayout -zz -r flow/scripts/image.py 2>&1 | tee $(FLOW_DIR)/logs/6_final_image.log
+
+# stage report on the routed database
+route-reports: $(FLOW_DIR)/5_route.odb
+	CHEBBA_ODB=$< CHEBBA_STAGE_REPORT=$(FLOW_DIR)/reports/5_route_stages.rpt \
+		$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route_stages.log
+
 # tests that CI runs
-.PHONY: test test-model test-function test-flow test-checks
-test: test-model test-function test-flow test-checks
+.PHONY: test test-model test-function test-flow test-checks test-scan
+test: test-model test-function test-flow test-checks test-scan
 	@echo "make test: every check passed"
 
 test-model:
@@ -83,11 +124,91 @@ test-model:
 	python3 model/gen_cases.py --check
 
 test-function:
-	signoff run signoff/chebba_pid.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run signoff/chebba_pid.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 test-flow: place
 	signoff run signoff/chebba_pid.toml --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 	CHEBBA_ODB=$(FLOW_DIR)/3_place.odb $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_DIR)/logs/floorplan_check.log
 
+test-scan: place
+	bash tests/scan/run.sh
+
 test-checks: place
-	bash tests/checks/run.sh
+	CHEBBA_CHECK_STAGES=place bash tests/checks/run.sh
+
+# hand-off views of the final database
+# Every Liberty view is written in a session of its own, with one corner loaded.
+HANDOFF_DIR := $(abspath $(BUILD))/handoff
+HANDOFF_ODB := $(FLOW_DIR)/6_final.odb
+HANDOFF_INPUTS := $(HANDOFF_ODB) scripts/handoff.tcl flow/handoff/corners.tcl
+HANDOFF_VIEWS := chebba_pid.gds chebba_pid.lef chebba_pid.v \
+	chebba_pid_slow.lib chebba_pid_fast.lib chebba_pid_slow.spef chebba_pid_fast.spef \
+	chebba_pid_func.sdc chebba_pid_scan_shift.sdc
+HANDOFF = CHEBBA_ODB=$(HANDOFF_ODB) CHEBBA_HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/handoff.tcl
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+$(HANDOFF_DIR)/chebba_pid.gds: $(HANDOFF_INPUTS) $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)/logs
+	CHEBBA_HANDOFF_VIEW=gds $(HANDOFF) 2>&1 | tee $(HANDOFF_DIR)/logs/gds.log
+
+$(HANDOFF_DIR)/chebba_pid.lef: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	CHEBBA_HANDOFF_VIEW=lef $(HANDOFF) 2>&1 | tee $(HANDOFF_DIR)/logs/lef.log
+
+$(HANDOFF_DIR)/chebba_pid.v: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	CHEBBA_HANDOFF_VIEW=netlist $(HANDOFF) 2>&1 | tee $(HANDOFF_DIR)/logs/netlist.log
+
+$(HANDOFF_DIR)/chebba_pid_%.lib: $(HANDOFF_INPUTS) $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	CHEBBA_HANDOFF_VIEW=liberty CHEBBA_CORNER=$* $(HANDOFF) 2>&1 | tee $(HANDOFF_DIR)/logs/liberty_$*.log
+
+$(HANDOFF_DIR)/chebba_pid_%.spef: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	CHEBBA_HANDOFF_VIEW=spef CHEBBA_CORNER=$* $(HANDOFF) 2>&1 | tee $(HANDOFF_DIR)/logs/spef_$*.log
+
+$(HANDOFF_DIR)/chebba_pid_%.sdc: $(HANDOFF_INPUTS) $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	CHEBBA_HANDOFF_VIEW=sdc CHEBBA_MODE=$* $(HANDOFF) 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
+
+# own checks on the final database
+.PHONY: xcheck fanout-report clock-report
+xcheck: $(FLOW_DIR)/6_final.odb
+	CHEBBA_XCHECK_WORK=$(FLOW_DIR)/xcheck scripts/xcheck_sim.sh $(FLOW_DIR)/6_final.v 2>&1 | tee $(FLOW_DIR)/logs/6_final_xcheck.log
+
+fanout-report: $(FLOW_DIR)/6_final.odb
+	CHEBBA_ODB=$< CHEBBA_FANOUT_REPORT=$(FLOW_DIR)/reports/6_final_fanout.rpt \
+		$(OPENROAD) scripts/register_fanout.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_fanout.log
+
+clock-report: $(FLOW_DIR)/6_final.odb
+	CHEBBA_ODB=$< CHEBBA_CLOCK_REPORT=$(FLOW_DIR)/reports/6_final_clock.rpt CHEBBA_THREADS=$(THREADS) \
+		$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_clock.log
+
+# full sign-off: the sign-off command and the project's own scripts on the
+# final database; every step runs, and the summary lists each verdict
+SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
+.PHONY: signoff
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@: > $(SIGNOFF_SUMMARY)
+	@status=0; \
+	step() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@" > $(FLOW_DIR)/logs/signoff_$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  tail -n 3 $(FLOW_DIR)/logs/signoff_$$name.log; echo "$$verdict  $$name" | tee -a $(SIGNOFF_SUMMARY); }; \
+	step signoff signoff run signoff/chebba_pid.toml --out $(BUILD)/signoff/chebba_pid -j $(THREADS); \
+	step handoff make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) handoff; \
+	step stage_report env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_STAGE_REPORT=$(FLOW_DIR)/reports/6_final_stages.rpt \
+	  $(OPENROAD) scripts/stage_report.tcl; \
+	step scan_shift scripts/scan_shift_sim.sh $(FLOW_DIR)/6_final.v; \
+	step xcheck env CHEBBA_XCHECK_WORK=$(FLOW_DIR)/xcheck scripts/xcheck_sim.sh $(FLOW_DIR)/6_final.v; \
+	step register_fanout env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_FANOUT_REPORT=$(FLOW_DIR)/reports/6_final_fanout.rpt \
+	  $(OPENROAD) scripts/register_fanout.tcl; \
+	step clock_report env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_CLOCK_REPORT=$(FLOW_DIR)/reports/6_final_clock.rpt \
+	  CHEBBA_THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl; \
+	step region_density env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_DENSITY_REPORT=$(FLOW_DIR)/reports/6_final_regions.rpt \
+	  $(OPENROAD) scripts/region_density.tcl; \
+	step check_tests env CHEBBA_CHECK_STAGES=all CHEBBA_ODB=$(FLOW_DIR)/3_place.odb CHEBBA_CTS_ODB=$(FLOW_DIR)/4_cts.odb \
+	  CHEBBA_ROUTED_ODB=$(FLOW_DIR)/6_final.odb bash tests/checks/run.sh; \
+	echo "summary in $(SIGNOFF_SUMMARY)"; cat $(SIGNOFF_SUMMARY); exit $$status

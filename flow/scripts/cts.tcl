@@ -1,0 +1,199 @@
+# Chebba-PID clock tree
+
+source [file join [file dirname [info script]] load.tcl]
+
+# database
+read_db $flow_dir/3_place.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# register cloning
+source [file join [file dirname [info script]] clone.tcl]
+
+# clock tree
+# Liberty allows a fanout of 8 on every net, the clock included, so the
+# leaf clusters hold at most 8 sinks.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 50 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -repair_clock_nets
+detailed_placement
+
+# propagated clocks
+# The flow constraints time ports from the mean clock arrival once the tree
+# is built, so they are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+puts "Before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# setup repair
+repair_timing -setup -repair_tns 100 -match_cell_footprint
+detailed_placement
+estimate_parasitics -placement
+
+# Return the worst setup slack over the macro's pins of one direction.
+proc macro_slack {inst direction} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
+    if {[get_property $pin name] eq "A_CLK"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Return the arrival of the rising clock edge at a pin at the slow corner.
+proc clock_arrival {inst pin_name} {
+  return [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
+}
+
+# Return the input pin of a clock buffer, or NULL at anything else.
+proc buffer_input {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return [$inst findITerm A]
+}
+
+# macro clocks
+# The tree reaches each macro through a chain of delay buffers that balance
+# it against the registers. A macro whose read path has less setup slack
+# than its inputs is clocked early by half the difference, by moving its
+# clock pin up that chain. Clocking a macro early also widens the hold
+# window of its inputs, which the data pins of the 256x64 macros need. The
+# advance is held to 1 ns, so that the read registers keep their hold
+# margin at the fast corner.
+set advance_limit 1.0
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set input_slack [macro_slack $inst input]
+  set read_slack [macro_slack $inst output]
+  set advance [expr {min($advance_limit, max(0.0, ($input_slack - $read_slack) / 2))}]
+  set clock_pin [$inst findITerm A_CLK]
+  set arrival [clock_arrival $inst A_CLK]
+  dict set arrivals $inst [list $input_slack $read_slack $advance $arrival]
+  set target NULL
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [buffer_input [$driver getInst]]
+    if {$input eq "NULL" || $arrival - [clock_arrival [$driver getInst] A] > $advance} {
+      break
+    }
+    set net [$input getNet]
+    set target $net
+  }
+  if {$target ne "NULL"} {
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $target
+
+    # Remove the buffers that now drive nothing.
+    while {[llength [$old_net getITerms]] == 1} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      set next_net [[buffer_input $driver] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $next_net
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Buffer the long clock wires, those to the moved macro pins among them,
+# and report where each macro landed.
+repair_clock_nets -max_wire_length 300
+detailed_placement
+estimate_parasitics -placement
+set channel [open $reports/4_cts_macros.rpt w]
+puts $channel [format "%-28s %9s %9s %11s %9s" macro "input ns" "read ns" "advance ns" "moved ns"]
+dict for {inst figures} $arrivals {
+  lassign $figures input_slack read_slack advance arrival
+  set line [format "%-28s %9.3f %9.3f %11.3f %9.3f" [regsub {\.u_macro$} [$inst getName] {}] \
+    $input_slack $read_slack $advance [expr {$arrival - [clock_arrival $inst A_CLK]}]]
+  puts $line
+  puts $channel $line
+}
+close $channel
+
+# setup and hold repair
+# Both corners are loaded, so hold is repaired at the fast corner against
+# setup at the slow one.
+repair_timing -setup -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# checks
+check_placed
+check_macros
+check_supply_pins
+
+# Report the clock arrival at the registers and macros. The late arrival
+# comes from the slow corner and the early one from the fast corner.
+proc report_insertion {corner property channel} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pin_name A_CLK
+    } elseif {[$master isSequential] && ![string match *gcp* [$master getName]]} {
+      set pin_name CLK
+    } else {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+    if {$pin eq ""} {
+      continue
+    }
+    lappend arrivals [get_property $pin $property]
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  set line [format "%-6s %6d sinks  insertion min %.3f mean %.3f max %.3f ns  spread %.3f ns (1%%-99%% %.3f ns)" \
+    $corner $count [lindex $arrivals 0] $mean [lindex $arrivals end] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+    [expr {[lindex $arrivals [expr {int(0.99 * $count)}]] - [lindex $arrivals [expr {int(0.01 * $count)}]]}]]
+  puts $line
+  puts $channel $line
+}
+
+# timing summary
+set channel [open $reports/4_cts_clock.rpt w]
+report_insertion slow arrival_max_rise $channel
+report_insertion fast arrival_min_rise $channel
+close $channel
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/4_cts_hold.rpt
+
+write_db $flow_dir/4_cts.odb

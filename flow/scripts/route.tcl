@@ -1,0 +1,187 @@
+# Chebba-PID routing
+
+source [file join [file dirname [info script]] load.tcl]
+
+# database
+read_db $flow_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# layers
+# Signals stay on Metal2 to Metal5. TopMetal1 carries the grid and
+# TopMetal2 is left to the chip. The clock takes Metal4 and Metal5, whose
+# resistance is a third of the lower layers', because some leaf nets must
+# run around the macro column and would otherwise reach their registers
+# with edges of over 150 ps.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+
+# layer adjustments
+# Metal2 holds the cells' pin escapes and Metal3 the macros' pin escapes, so
+# both are kept well below full. Detailed routing then converges far sooner.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# global route
+# An overflow stops the stage with the congestion report and a map.
+proc write_congestion_map {file_name} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 5} {
+      lappend layers $layer
+    }
+  }
+  set width [expr {[llength $xs] - 1}]
+  set height [expr {[llength $ys] - 1}]
+  set worst 0.0
+  set pixels {}
+  for {set row [expr {$height - 1}]} {$row >= 0} {incr row -1} {
+    for {set column 0} {$column < $width} {incr column} {
+      set capacity 0.0
+      set usage 0.0
+      foreach layer $layers {
+        set capacity [expr {$capacity + [$grid getCapacity $layer $column $row]}]
+        set usage [expr {$usage + [$grid getUsage $layer $column $row]}]
+      }
+      set ratio [expr {$capacity > 0 ? $usage / $capacity : 0.0}]
+      set worst [expr {max($worst, $ratio)}]
+      # Shade from blue (empty) through green and yellow to red (full),
+      # and white where the demand exceeds the capacity.
+      if {$ratio > 1.0} {
+        set color {255 255 255}
+      } elseif {$ratio > 0.5} {
+        set color [list [expr {int(255 * min(1.0, 4 * ($ratio - 0.5)))}] [expr {int(255 * min(1.0, 4 * (1.0 - $ratio)))}] 0]
+      } else {
+        set color [list 0 [expr {int(510 * $ratio)}] [expr {int(255 * (1.0 - 2 * $ratio))}]]
+      }
+      append pixels [binary format ccc {*}$color]
+    }
+  }
+  set channel [open $file_name.ppm wb]
+  puts -nonewline $channel "P6\n$width $height\n255\n"
+  puts -nonewline $channel $pixels
+  close $channel
+  exec convert $file_name.ppm -scale 400% $file_name
+  file delete $file_name.ppm
+  puts [format "Congestion map: %s, %d x %d gcells, worst usage of Metal2 to Metal5 %.2f" $file_name $width $height $worst]
+}
+
+pin_access
+set failed [catch {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
+} message]
+write_congestion_map $reports/5_route_congestion.png
+if {$failed} {
+  write_db $flow_dir/5_route_failed.odb
+  error "global route: $message"
+}
+write_guides $flow_dir/5_route.guide
+
+# repair at global route
+# Repair holds transitions to 1 ns, well inside Liberty's 2.5 ns, because
+# the slow edges that Liberty allows cost up to a nanosecond on a path once
+# the wires are real. The 15% margins cover the maximum RC of sign-off.
+estimate_parasitics -global_routing
+puts "At global route"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set_max_transition 1.0 [current_design]
+repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+
+# Repair setup and hold in rounds, because legalizing the repairs and
+# routing them again moves the slack.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+    break
+  }
+  puts "Repair round $round"
+  repair_timing -setup -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+}
+estimate_parasitics -global_routing
+puts "After repair at global route"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Stop before detailed routing unless timing is nearly met, because a
+# detailed route takes half an hour and the ECO stage mends only small
+# misses.
+set setup_floor -0.5
+set hold_floor -0.05
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
+  write_db $flow_dir/5_route_failed.odb
+  error [format "timing at global route is %.3f ns setup, %.3f ns hold, beyond %.2f and %.2f" \
+    $setup_slack $hold_slack $setup_floor $hold_floor]
+}
+
+# antenna repair
+# The repair places its diodes in free sites and routes them into the
+# guides, so nothing is legalized after it, which would leave moved pins
+# outside their guides.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+# detailed route
+write_db $flow_dir/5_route_global.odb
+set route_options [list -output_drc $reports/5_route_drc.rpt -output_maze $flow_dir/5_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_options
+
+# Repair the antennas that remain after detailed routing, and route again.
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  check_placement
+  global_connect
+  detailed_route {*}$route_options
+  incr round
+}
+
+# checks
+set violations [detailed_route_num_drvs]
+puts "Router violations: $violations"
+check_antennas -report_file $reports/5_route_antennas.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+check_placed
+check_supply_pins
+report_design_area
+write_db $flow_dir/5_route.odb
+
+# timing from the routed wires
+# Extraction comes after writing the database, because it drops the
+# router's patches. It annotates the first corner only, so both corners
+# read its SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_route.spef
+read_spef $flow_dir/5_route.spef
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
