@@ -90,3 +90,31 @@ The remaining classes need work in the later stages:
   stitched, so that every clone is on a chain and the chains stay balanced.
 
 .. image:: img/r03_6_final.png
+
+r04: the committed stages from the stitched placement
+-----------------------------------------------------
+
+The stages after placement were then run from the stitched placement
+(``make place`` to ``make final`` in a build folder of its own), and
+``signoff run --only timing,layout`` was run on the result. Cloning made 286
+clones in 2 rounds, and the register fanout script passes on the final
+database (no register over 24 loads).
+
+==========  =====  ==============  ==============
+Mode        Corner Setup (ns)      Hold (ns)
+==========  =====  ==============  ==============
+func        slow   -0.147          +0.044
+func        typ    +2.28           -0.038
+func        fast   +2.98           -0.083
+scan_shift  slow   +25.8           +0.052
+scan_shift  fast   +28.1           -0.083
+==========  =====  ==============  ==============
+
+Routing has 0 router markers and 0 antenna violations, 3,075,821 um of
+wire, 40,305 standard cells without fill and 61.2% utilization. Power on
+the workload is 87.6 mW and the static IR drop 0.09%. Placement, antenna,
+grid, parasitics, corners, macros, routing, sdc and exceptions pass; power,
+IR and constrained pass too. Slack, electrical and clock port skew remain,
+as listed in ``signoff/pending``. DRC, LVS, equivalence and gate-level
+simulation were not run on r04. The last edits of ``flow/scripts/eco.tcl``
+are not part of this record.
