@@ -35,15 +35,93 @@ proc instance_states {} {
   return $states
 }
 
-# repair on the extracted parasitics
-# The margins cover the maximum RC of sign-off, which the nominal
-# extraction here does not.
 set before [instance_states]
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+
+# slow clock edges
+# A few leaf nets of the tree run around the macro column, because their
+# driver stands on its far side. Each gets a buffer among its slow
+# registers, which keeps their clock edges within 120 ps at the slow corner
+# and so within the 150 ps of sign-off at the typical one.
+set edge_limit 0.12
+set dbu [$block getDbUnitsPerMicron]
+set slow_sinks [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$pin_name ni {CLK A_CLK} || $net eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    if {[get_property $pin slew_max] > $edge_limit} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend slow_sinks [$net getName] [list $pin $x $y]
+    }
+  }
+}
+dict for {net_name sinks} $slow_sinks {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks] * $dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks] * $dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins [lmap sink $sinks {lindex $sink 0}] \
+    -location [list $x $y] -buffer_name clock_repeater -net_name clock_repeater_net
+}
+puts "Clock edges: [dict size $slow_sinks] nets buffered beside their registers"
+
+# port buffers
+# The scan chains reach their input ports after placement, so those ports
+# meet their first registers without the buffer that every other port has.
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|dlygate)} $master_name] && $master_name ne "sg13g2_antennanp"} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name input_buffer -net_name input_buffer_net
+    incr port_count
+  }
+}
+puts "Port buffers: $port_count inputs buffered"
+
+# repair on the extracted parasitics
+# The margins cover the maximum and minimum RC of sign-off, which the
+# nominal extraction here does not. Nets that a repair creates have no parasitics
+# in this session, so setup is mended by sizing alone and no electrical
+# repair runs: new buffer trees look free of wire here and came out slow
+# once routed.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering -skip_gate_cloning -match_cell_footprint
+repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+
+# Legalize only the new and resized cells. Every other cell is locked, so
+# that the clock tree and the routed neighbours keep their places.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Drop the wires of every net on a new, resized or moved cell, so that the
 # router rebuilds them.
