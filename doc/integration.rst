@@ -65,8 +65,11 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. ``test_mode`` hands the flip-flops' resets to ``rst_n`` directly. In
-mission mode tie ``scan_en``, ``test_mode`` and ``scan_in`` low.
+25 MHz. ``test_mode`` hands the flip-flops' resets to ``rst_n`` directly.
+Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
+to its capture: the scan shift constraints give them no budget, and sign-off
+lists them as static in that mode. In mission mode tie ``scan_en``,
+``test_mode`` and ``scan_in`` low.
 
 Hand-off views
 --------------

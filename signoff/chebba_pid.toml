@@ -47,5 +47,11 @@ from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "in test mode the synchronizer is bypassed and the tester drives the flip-flops' resets directly"
 
+[[crossing]]
+scheme = "static"
+from = ["trk_in_data", "trk_in_valid", "trk_in_sop", "trk_in_last", "evt_in"]
+modes = ["scan_shift"]
+reason = "the scan test protocol holds the mission inputs constant from the first shift of a pattern to its capture, so in scan_shift they have no budget and never change near a clock edge"
+
 [power]
 workload = "test=workload"

@@ -19,10 +19,15 @@ source [file join [file dirname [info script]] clone.tcl]
 
 # clock tree
 # Liberty allows a fanout of 8 on every net, the clock included, so the
-# leaf clusters hold at most 8 sinks.
+# leaf clusters hold at most 8 sinks. Three quarters of the registers sit
+# behind 22 clock gates, each with a tree of its own, so the levels are
+# balanced across the gates. On the placed database of run r04 this and
+# buffers every 100 um gave the same spread of register arrivals at slow
+# as the stock 50 um without balancing (2.34 to 3.07 ns before any
+# repair), with 22 fewer buffers.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 50 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -distance_between_buffers 100 -balance_levels -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -repair_clock_nets
 detailed_placement
 
@@ -72,12 +77,18 @@ proc buffer_input {inst} {
 # macro clocks
 # The tree reaches each macro through a chain of delay buffers that balance
 # it against the registers. A macro whose read path has less setup slack
-# than its inputs is clocked early by half the difference, by moving its
-# clock pin up that chain. Clocking a macro early also widens the hold
-# window of its inputs, which the data pins of the 256x64 macros need. The
-# advance is held to 1 ns, so that the read registers keep their hold
-# margin at the fast corner.
+# than its inputs is clocked early by half the difference: its clock pin
+# leaves the chain and is driven by a buffer of its own from the net up the
+# chain whose arrival is early enough. The buffer stands at that net's
+# driver, so the trunk gains one input pin and none of the wire to the
+# macro, and the registers under that net keep their arrival (with the pin
+# itself moved onto the trunk, the long wire and its repair buffers made
+# one subtree of registers 0.7 ns late in run r04). Clocking a macro early
+# also widens the hold window of its inputs, which the data pins of the
+# 256x64 macros need. The advance is held to 1 ns, so that the read
+# registers keep their hold margin at the fast corner.
 set advance_limit 1.0
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set arrivals [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -90,6 +101,7 @@ foreach inst [$block getInsts] {
   set arrival [clock_arrival $inst A_CLK]
   dict set arrivals $inst [list $input_slack $read_slack $advance $arrival]
   set target NULL
+  set target_driver NULL
   set net [$clock_pin getNet]
   while {1} {
     set driver [$net getFirstOutput]
@@ -102,11 +114,44 @@ foreach inst [$block getInsts] {
     }
     set net [$input getNet]
     set target $net
+    set target_driver [$net getFirstOutput]
   }
   if {$target ne "NULL"} {
     set old_net [$clock_pin getNet]
     $clock_pin disconnect
-    $clock_pin connect $target
+
+    # the macro's own buffer at the tap
+    set tap [odb::dbInst_create $block $tap_master [free_name Inst clock_macro_tap_ 0]]
+    [$tap findITerm A] connect $target
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    if {$target_driver ne "NULL"} {
+      lassign [[$target_driver getInst] getLocation] tap_x tap_y
+    } else {
+      lassign [list $pin_x $pin_y] tap_x tap_y
+    }
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+
+    # A repeater every 300 um on the way to the macro keeps its clock edge
+    # sharp.
+    set distance [expr {(abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / double($dbu)}]
+    set repeaters [expr {int(ceil($distance / 300.0)) - 1}]
+    set stage $tap
+    for {set index 1} {$index <= $repeaters + 1} {incr index} {
+      set stage_net [odb::dbNet_create $block [$stage getName]_net]
+      $stage_net setSigType CLOCK
+      [$stage findITerm X] connect $stage_net
+      if {$index > $repeaters} {
+        $clock_pin connect $stage_net
+        break
+      }
+      set share [expr {double($index) / ($repeaters + 1)}]
+      set stage [odb::dbInst_create $block $tap_master [$tap getName]_$index]
+      [$stage findITerm A] connect $stage_net
+      $stage setLocation [expr {round($tap_x + $share * ($pin_x - $tap_x))}] \
+        [expr {round($tap_y + $share * ($pin_y - $tap_y))}]
+      $stage setPlacementStatus PLACED
+    }
 
     # Remove the buffers that now drive nothing.
     while {[llength [$old_net getITerms]] == 1} {
@@ -120,9 +165,10 @@ foreach inst [$block getInsts] {
   estimate_parasitics -placement
 }
 
-# Buffer the long clock wires, those to the moved macro pins among them,
-# and report where each macro landed.
-repair_clock_nets -max_wire_length 300
+# Legalize the taps and report where each macro landed. No general repair
+# of long clock wires follows: repair_clock_nets put sg13g2_buf_2 cells on
+# leaf nets of 400 fF, which made registers up to 0.55 ns late at slow in
+# a trial on run r04's placement, and 1.3 ns edges once routed.
 detailed_placement
 estimate_parasitics -placement
 set channel [open $reports/4_cts_macros.rpt w]

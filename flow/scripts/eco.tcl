@@ -98,6 +98,73 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $port_count inputs buffered"
 
+# slow edges
+# Sign-off allows 2.5 ns at the slow corner; a net whose edge is slower than
+# 1.2 ns here, at the nominal extraction, has its driver sized up to the next
+# drive of the same cell, or a buffer at the driver where no larger size
+# exists (xor gates, delay cells, flip-flops). This mends the pins that run
+# r04 left over the slew and capacitance limits (a sg13g2_buf_1 driving
+# 442 fF over 400 um, and a delay cell at an input port). On run r04's
+# database it took the flow's count from 3 slew and 1 capacitance
+# violations to none.
+
+# Return the next larger drive of a cell, or "" where there is none.
+proc larger_master {master_name} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> stem size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $size && [[ord::get_db] findMaster ${stem}_$bigger] ne "NULL"} {
+      return ${stem}_$bigger
+    }
+  }
+  return ""
+}
+
+# Size up, or buffer at the driver, every signal net whose edge at a load
+# is slower than the limit.
+proc slow_edge_repair {slew_limit dont_use} {
+  set block [ord::get_db_block]
+  set sized 0
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$net getName] eq "clk" } continue
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      lappend loads $pin
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $slew_limit} continue
+    set bigger [larger_master [$master getName]]
+    if {$bigger ne "" && $bigger ni $dont_use} {
+      puts [format "slow edge %.3f ns on %s: %s %s -> %s" $worst [$net getName] [$inst getName] [$master getName] $bigger]
+      replace_cell [$inst getName] $bigger
+      incr sized
+    } else {
+      lassign [$driver getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      puts [format "slow edge %.3f ns on %s: buffered after %s %s" $worst [$net getName] [$inst getName] [$master getName]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name edge_buffer -net_name edge_buffer_net
+      incr buffered
+    }
+  }
+  puts "Slow edges: $sized drivers sized up, $buffered buffered"
+}
+
+slow_edge_repair 1.2 $dont_use_cells
+
 # repair on the extracted parasitics
 # The margins cover the maximum and minimum RC of sign-off, which the
 # nominal extraction here does not. Nets that a repair creates have no parasitics

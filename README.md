@@ -12,12 +12,23 @@ placed standard cells and six SRAM macros.
 
 ![Routed layout of the first full pass, run r03](runs/img/r03_6_final.png)
 
-The block is **not signed off**, and the RTL is not frozen yet. The design is placed
+The block is **not signed off**. The RTL is frozen (see below). The design is placed
 on its floorplan at 7.5 ns with eight scan chains (run r02d). A first full
 pass through clock tree, routing and GDS (run r03) was routed without router
 violations and passed DRC and LVS, but started from a placement without scan chains,
 and its sign-off run failed on the classes listed in `signoff/pending`. The
 full rerun of the committed flow with `make signoff` is open.
+
+## RTL freeze
+
+The RTL is frozen at commit 3e18849, the last commit that changed `rtl/`.
+The full passes r03 and r04 gave no reason for an RTL change. The th1 path
+that missed setup in r03 met it in r04, and r04's one failing setup path
+(`rd_layer_q` to `gs_gain_q`, -0.147 ns) had its launching register
+clocked 0.7 ns late behind clock repair buffers; r04's other misses were
+clock skew, hold on scan paths and electrical limits, which are flow
+matters. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Targets and results
 
