@@ -76,7 +76,7 @@ place-reports: $(FLOW_DIR)/3_place.odb
 .PHONY: cts route eco final gds route-reports
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_eco.odb
+eco: $(FLOW_DIR)/5_eco2.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -101,8 +101,15 @@ $(FLOW_DIR)/stamps/eco.md5: $(FLOW_DIR)/5_route.odb FORCE
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/stamps/eco.md5
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco.log
 
+# second ECO round on the first round's wires
+$(FLOW_DIR)/stamps/eco2.md5: $(FLOW_DIR)/5_eco.odb FORCE
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILES))
+
+$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/stamps/eco2.md5
+	CHEBBA_ECO_IN=5_eco CHEBBA_ECO_OUT=5_eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco2.log
+
 # fill, final checks, netlist, DEF and GDS
-$(FLOW_DIR)/stamps/final.md5: $(FLOW_DIR)/5_eco.odb FORCE
+$(FLOW_DIR)/stamps/final.md5: $(FLOW_DIR)/5_eco2.odb FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/finish.tcl flow/scripts/image.py $(SDC_FILES))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/stamps/final.md5

@@ -3,7 +3,13 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # database
-read_db $flow_dir/5_route.odb
+# The ECO runs in rounds, each a stage of its own that reads the previous
+# one's database and SPEF: 5_route to 5_eco, then 5_eco to 5_eco2. Repairs
+# in a round see no wires on the nets that they create, so the second round
+# mends what the first one's new wires moved.
+set eco_in [expr {[info exists ::env(CHEBBA_ECO_IN)] ? $::env(CHEBBA_ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(CHEBBA_ECO_OUT)] ? $::env(CHEBBA_ECO_OUT) : "5_eco"}]
+read_db $flow_dir/$eco_in.odb
 set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
@@ -17,7 +23,7 @@ file mkdir $reports
 # timing from the routed wires
 # The routing stage extracted its wires after writing them. Extraction in
 # this session would alter the wires that the router is given again.
-read_spef $flow_dir/5_route.spef
+read_spef $flow_dir/$eco_in.spef
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
@@ -210,7 +216,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt
 
 if {[dict size $touched] == 0} {
   puts "ECO: nothing to repair, the routed database is kept as it is"
@@ -219,13 +225,13 @@ if {[dict size $touched] == 0} {
   global_connect
 
   # detailed route of the changed nets
-  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
   set round 0
   while {[check_antennas] && $round < 3} {
     repair_antennas sg13g2_antennanp -iterations 1
     check_placement
     global_connect
-    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
     incr round
   }
   puts "Router violations: [detailed_route_num_drvs]"
@@ -236,14 +242,14 @@ if {[dict size $touched] == 0} {
   check_supply_pins
 }
 
-write_db $flow_dir/5_eco.odb
+write_db $flow_dir/$eco_out.odb
 
 # timing after the ECO
 # Extraction annotates the first corner only, so both corners read its SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_eco.spef
-read_spef $flow_dir/5_eco.spef
+write_spef $flow_dir/$eco_out.spef
+read_spef $flow_dir/$eco_out.spef
 puts [format "After the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_tns -max -digits 3

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # database
-read_db $flow_dir/5_eco.odb
+read_db $flow_dir/5_eco2.odb
 set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(THREADS)
@@ -38,10 +38,15 @@ proc router_markers {file_name} {
 }
 
 # routing checks
-set markers [router_markers $reports/5_route_drc.rpt]
-if {[file exists $reports/5_eco_drc.rpt] && [file mtime $reports/5_eco_drc.rpt] > [file mtime $reports/5_route_drc.rpt]} {
-  set markers [router_markers $reports/5_eco_drc.rpt]
+# The newest report of the routing stage and the ECO rounds counts, since a
+# round with nothing to repair routes nothing.
+set last_report $reports/5_route_drc.rpt
+foreach round {5_eco 5_eco2} {
+  if {[file exists $reports/${round}_drc.rpt] && [file mtime $reports/${round}_drc.rpt] > [file mtime $last_report]} {
+    set last_report $reports/${round}_drc.rpt
+  }
 }
+set markers [router_markers $last_report]
 puts "Router markers: $markers"
 if {![design_is_routed]} {
   error "nets are left unrouted"
