@@ -97,8 +97,19 @@ the record that describes them.
      - about 38,900
      - 1,159,265
      - ``r03_first_full_pass.rst``
+   * - r04 committed stages from the stitched placement
+     - 3ed218b with the ECO stage of e0307b8
+     - GDS, sign-off timing and layout groups
+     - -0.147
+     - -0.279
+     - -0.083
+     - 0 after extra iterations
+     - 0 router violations; DRC not run
+     - 40,305
+     - 1,171,447
+     - ``r03_first_full_pass.rst``
 
-Run r03 gives sign-off's figures (setup and hold at the worst corner, with
+Runs r03 and r04 give sign-off's figures (setup and hold at the worst corner, with
 extracted parasitics). Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).
