@@ -165,10 +165,15 @@ foreach inst [$block getInsts] {
   estimate_parasitics -placement
 }
 
-# Legalize the taps and report where each macro landed. No general repair
-# of long clock wires follows: repair_clock_nets put sg13g2_buf_2 cells on
-# leaf nets of 400 fF, which made registers up to 0.55 ns late at slow in
-# a trial on run r04's placement, and 1.3 ns edges once routed.
+# Buffer the long clock wires. The branches of the gated trees run up to
+# 600 um between levels; left so, 120 clock pins of run r05a had edges over
+# 0.25 ns at slow once routed (0.85 ns at worst). The repair takes the
+# smallest buffer it may use, and in run r04 it put sg13g2_buf_2 cells on
+# 400 fF leaf nets (1.3 ns edges once routed), so the two smallest
+# buffers are barred while it runs.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
+repair_clock_nets -max_wire_length 300
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 detailed_placement
 estimate_parasitics -placement
 set channel [open $reports/4_cts_macros.rpt w]

@@ -47,9 +47,10 @@ global_route -start_incremental
 # slow clock edges
 # A few leaf nets of the tree run around the macro column, because their
 # driver stands on its far side. Each gets a buffer among its slow
-# registers, which keeps their clock edges within 120 ps at the slow corner
-# and so within the 150 ps of sign-off at the typical one.
-set edge_limit 0.12
+# registers. Only edges over 0.18 ns at the slow corner are mended: with a
+# limit of 0.12 ns, 82 nets of run r05a got a buffer, and the buffers made
+# their registers up to 0.77 ns late once routed.
+set edge_limit 0.18
 set dbu [$block getDbUnitsPerMicron]
 set slow_sinks [dict create]
 foreach inst [$block getInsts] {
