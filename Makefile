@@ -203,6 +203,10 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	@status=0; \
 	step() { name=$$1; shift; echo "== $$name"; \
 	  if "$$@" > $(FLOW_DIR)/logs/signoff_$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  if [ $$name = signoff ]; then \
+	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(FLOW_DIR)/logs/signoff_$$name.log | tail -n 1 | cut -d' ' -f2); \
+	    if [ "$$verdict" != PASS ]; then verdict=$${verdict:-FAIL}; status=1; fi; \
+	  fi; \
 	  tail -n 3 $(FLOW_DIR)/logs/signoff_$$name.log; echo "$$verdict  $$name" | tee -a $(SIGNOFF_SUMMARY); }; \
 	step signoff signoff run signoff/chebba_pid.toml --out $(BUILD)/signoff/chebba_pid -j $(THREADS); \
 	step handoff make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) handoff; \

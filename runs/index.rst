@@ -108,8 +108,30 @@ the record that describes them.
      - 40,305
      - 1,171,447
      - ``r03_first_full_pass.rst``
+   * - r05a committed flow, clock tree without the long-wire repair
+     - 0659044
+     - first ECO round (stopped)
+     - -0.048
+     - see record
+     - -1.076
+     - 0
+     - 0 router violations
+     - --
+     - --
+     - ``r05_committed_flow.rst``
+   * - r05b committed flow from a clean clone, ``make signoff``
+     - 15f05d5
+     - GDS, full sign-off run (SIGNOFF OPEN)
+     - -0.138
+     - -0.345
+     - +0.070
+     - 0
+     - DRC and LVS pass
+     - 40,190
+     - 1,168,901
+     - ``r05_committed_flow.rst``
 
-Runs r03 and r04 give sign-off's figures (setup and hold at the worst corner, with
+Runs r03, r04 and r05b give sign-off's figures; r05a gives the flow's own figure after its first ECO round (setup and hold at the worst corner, with
 extracted parasitics). Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).

@@ -10,14 +10,23 @@ through in two register stages. The block is hardened flat in IHP SG13G2 at
 133 MHz (7.5 ns) with one clock, full scan and clock gating, about 34,000
 placed standard cells and six SRAM macros.
 
-![Routed layout of the first full pass, run r03](runs/img/r03_6_final.png)
+The block is **not signed off**. The RTL is frozen (see below). Run r05b
+(commit 15f05d5) built the committed flow from a clean clone to GDS and ran
+`make signoff`. The sign-off command's verdict is SIGNOFF OPEN: of the
+checks with something to judge, all pass except four,
+each listed with its figure in `signoff/pending`: setup at slow misses by
+0.138 ns on four endpoints of the `cl2` stage, two macro pins break their
+own Liberty limits (a 0.854 ns edge against 0.595 ns, and 68.8 fF against
+64 fF), port skew in scan shift is 1.217 ns against 1.2 ns, and
+`runs/signoff.csv` had no row. DRC with the kit's deck, LVS, equivalence,
+gate-level simulation, power and IR pass, and hold is met at every corner.
+Two of the project's own scripts fail on r05b and are listed in
+`signoff/pending` too: the scan shift simulation, because the clones made
+after stitching are on no chain, and the register fanout check, where one
+clone has 26 loads against 24. Details are in
+[runs/r05_committed_flow.rst](runs/r05_committed_flow.rst).
 
-The block is **not signed off**. The RTL is frozen (see below). The design is placed
-on its floorplan at 7.5 ns with eight scan chains (run r02d). A first full
-pass through clock tree, routing and GDS (run r03) was routed without router
-violations and passed DRC and LVS, but started from a placement without scan chains,
-and its sign-off run failed on the classes listed in `signoff/pending`. The
-full rerun of the committed flow with `make signoff` is open.
+![Routed layout of run r05b](runs/img/r05b_6_final.png)
 
 ## RTL freeze
 
@@ -35,17 +44,19 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | -0.333 ns setup (18 endpoints, th1 stage), hold +0.016 ns | r03, first pass, not the committed flow |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup -0.138 ns (4 endpoints, cl2 stage, TNS -0.345 ns); hold met at every corner, worst +0.070 ns at fast | r05b, 15f05d5 |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func passes; scan shift 1.217 ns; slew 141.8 ps | r05b, 15f05d5 |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 33,704 | r02d, 2d4b601 |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 618 to 619; shift simulation passes | r02d, 2d4b601 |
-| Register fanout after routing | at most 24 loads | 61 registers over 24 before cloning; 24 at most after cloning in the first pass | r03 |
-| Static IR drop | 3% per rail | not measured (the workload failed on r03's netlist) | open |
-| Routing, DRC, LVS | clean | 0 router violations; the kit's DRC deck and LVS pass | r03 |
+| Placed cells | about 31,000 | 33,704 at placement; 40,190 after the tree, cloning and repair, 61.1% utilization | r02d, 2d4b601; r05b, 15f05d5 |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 618 to 619; shift simulation passes on the placed netlist, and fails on the final one because the 286 clones are on no chain | r02d, 2d4b601; r05b, 15f05d5 |
+| Register fanout after routing | at most 24 loads | 61 registers over 24 before cloning; after it one clone (`rd_step_q_reg_clone4`) has 26 | r05b, 15f05d5 |
+| Power, static IR drop | 3% per rail | 87.07 mW on the workload at typical; 0.087% (1.04 mV) | r05b, 15f05d5 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck and LVS pass | r05b, 15f05d5 |
+| Electrical | Liberty's and the SDC's limits | no standard-cell pin over; two macro pins over their own limits (0.854 ns edge against 0.595 ns, 68.8 fF against 64 fF) | r05b, 15f05d5 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
@@ -73,14 +84,16 @@ sign-off command's early run on the placed database, and the project's own
 floorplan, stage and density scripts with their bad-input tests. CI runs it
 through `.ci/run`. `make signoff` builds the flow to GDS and runs the
 sign-off command and every own script on the final database, and writes a
-summary of the verdicts to `build/flow/reports/signoff_summary.txt`.
+summary of the verdicts to `build/flow/reports/signoff_summary.txt`; the
+target fails unless the sign-off command prints SIGNOFF PASS and every
+script passes.
 
 | Command | What it does |
 | --- | --- |
 | `make synth` | ORFS synthesis to `build/flow/1_synth.v` |
 | `make floorplan` | Floorplan, scan replacement and power grid, `build/flow/2_floorplan.odb` |
 | `make place` | Placement, repair and the stage and density reports, `build/flow/3_place.odb` |
-| `make cts`, `make route`, `make final` | Clock tree with cloning, routing, fill and GDS (`build/flow/6_final.gds`) |
+| `make cts`, `make route`, `make eco`, `make final` | Clock tree with cloning, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
 | `make handoff` | Hand-off views in `build/handoff/` |
 | `make signoff` | The sign-off command and the own scripts on the final database |
 | `make test` | Everything that CI checks |
