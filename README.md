@@ -18,7 +18,8 @@ each listed with its figure in `signoff/pending`: setup at slow misses by
 0.138 ns on four endpoints of the `cl2` stage, two macro pins break their
 own Liberty limits (a 0.854 ns edge against 0.595 ns, and 68.8 fF against
 64 fF), port skew in scan shift is 1.217 ns against 1.2 ns, and
-`runs/signoff.csv` had no row. DRC with the kit's deck, LVS, equivalence,
+`runs/signoff.csv` had no row (it was then written by `signoff run
+--record` from the same database). DRC with the kit's deck, LVS, equivalence,
 gate-level simulation, power and IR pass, and hold is met at every corner.
 Two of the project's own scripts fail on r05b and are listed in
 `signoff/pending` too: the scan shift simulation, because the clones made
