@@ -120,6 +120,13 @@ the latest stage under `build/flow`.
 | `scripts/scan_shift_sim.sh` | Shifts two patterns through every scan chain of a netlist and checks them at `scan_out` after exactly the chain length |
 | `scripts/xcheck_sim.sh` | Four-state Icarus simulation of the RTL and a netlist from an all-unknown start: after reset `trk_in_ready` and `res_valid` must be known and `res_data` must hold 0 until the first result |
 
+The requirements also ask for flat timing across a hierarchy. Chebba-PID
+is hardened flat, as one block with no partitions, so there is no
+hierarchy to time flat, and the sign-off command's timing of the final
+database covers every path. The constraints set no slew limit on clock
+paths, so no own clock-slew measurement is needed beyond the sign-off
+command's clock-pin slew check.
+
 The X check delays flip-flop outputs by 0.1 ns in its own copy of the cell
 models, because with zero-delay cells a register behind clock buffers loses
 bits in Icarus. `tests/checks/run.sh` and `tests/scan/run.sh` run these
