@@ -90,3 +90,8 @@ min = 2
 [[goal]]
 figure = "bench_max_evt_latency_cycles"
 max = 2
+
+# outline at RTL freeze: 52% starting utilization after scan replacement, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 1976000
