@@ -60,7 +60,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.md5
 
 # placement and setup repair
 $(FLOW_DIR)/stamps/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/share_ties.tcl flow/scripts/scan_stitch.tcl flow/scripts/image.py $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/place.tcl flow/scripts/share_ties.tcl flow/scripts/scan_stitch.tcl flow/scripts/image.py $(SDC_FILES))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.md5
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
@@ -82,35 +82,35 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # register cloning, clock tree, and setup and hold repair
 $(FLOW_DIR)/stamps/cts.md5: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/clone.tcl flow/scripts/cts.tcl $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/clone.tcl flow/scripts/cts.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.md5
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 
 # global route, repair, antennas and detailed route
 $(FLOW_DIR)/stamps/route.md5: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/route.tcl $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/route.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.md5
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
 # timing repair on the routed wires
 $(FLOW_DIR)/stamps/eco.md5: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/eco.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/stamps/eco.md5
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco.log
 
 # second ECO round on the first round's wires
 $(FLOW_DIR)/stamps/eco2.md5: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/eco.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/stamps/eco2.md5
 	CHEBBA_ECO_IN=5_eco CHEBBA_ECO_OUT=5_eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco2.log
 
 # fill, final checks, netlist, DEF and GDS
 $(FLOW_DIR)/stamps/final.md5: $(FLOW_DIR)/5_eco2.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/finish.tcl flow/scripts/image.py $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/finish.tcl flow/scripts/image.py $(SDC_FILES))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/stamps/final.md5
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log

@@ -12,7 +12,8 @@ set eco_out [expr {[info exists ::env(CHEBBA_ECO_OUT)] ? $::env(CHEBBA_ECO_OUT) 
 read_db $flow_dir/$eco_in.odb
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
+set_corner_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
@@ -23,7 +24,7 @@ file mkdir $reports
 # timing from the routed wires
 # The routing stage extracted its wires after writing them. Extraction in
 # this session would alter the wires that the router is given again.
-read_spef $flow_dir/$eco_in.spef
+read_corner_spef $flow_dir/$eco_in.spef
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
@@ -173,12 +174,10 @@ proc slow_edge_repair {slew_limit dont_use} {
 slow_edge_repair 1.2 $dont_use_cells
 
 # repair on the extracted parasitics
-# The margins cover the maximum and minimum RC of sign-off, which the
-# nominal extraction here does not. Nets that a repair creates have no parasitics
-# in this session, so setup is mended by sizing alone and no electrical
-# repair runs: new buffer trees look free of wire here and came out slow
-# once routed.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering -skip_gate_cloning -match_cell_footprint
+# Nets that a repair creates have no parasitics in this session, so setup is
+# mended by sizing alone and no electrical repair runs: new buffer trees
+# look free of wire here and came out slow once routed.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -match_cell_footprint
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint
 
 # Legalize only the new and resized cells. Every other cell is locked, so
@@ -246,11 +245,7 @@ if {[dict size $touched] == 0} {
 write_db $flow_dir/$eco_out.odb
 
 # timing after the ECO
-# Extraction annotates the first corner only, so both corners read its SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/$eco_out.spef
-read_spef $flow_dir/$eco_out.spef
+extract_corners $flow_dir/$eco_out.spef
 puts [format "After the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_tns -max -digits 3

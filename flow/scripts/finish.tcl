@@ -1,6 +1,7 @@
 # Chebba-PID finishing
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] rc.tcl]
 
 # database
 read_db $flow_dir/5_eco2.odb
@@ -87,10 +88,7 @@ foreach line [split $stream_log \n] {
 puts "GDS: $flow_dir/6_final.gds"
 
 # timing from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
+extract_corners $flow_dir/6_final.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] load.tcl]
 # database
 read_db $flow_dir/2_floorplan.odb
 read_constraints
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
+set_corner_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)

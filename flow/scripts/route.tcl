@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $flow_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
+set_corner_rc
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
@@ -105,14 +106,16 @@ global_route -end_incremental -congestion_report_file $reports/5_route_congestio
 
 # Repair setup and hold in rounds, because legalizing the repairs and
 # routing them again moves the slack.
+# Setup keeps a margin here, because detailed routing took 0.7 to 0.9 ns of
+# setup from the global-route estimate in runs r05a and r05b.
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  if {[worst_slack -max] >= 0.2 && [worst_slack -min] >= 0.05} {
     break
   }
   puts "Repair round $round"
-  repair_timing -setup -repair_tns 100 -match_cell_footprint
-  repair_timing -hold -hold_margin 0.03 -match_cell_footprint
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin 0.05 -match_cell_footprint
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
@@ -174,13 +177,7 @@ report_design_area
 write_db $flow_dir/5_route.odb
 
 # timing from the routed wires
-# Extraction comes after writing the database, because it drops the
-# router's patches. It annotates the first corner only, so both corners
-# read its SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_route.spef
-read_spef $flow_dir/5_route.spef
+extract_corners $flow_dir/5_route.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
