@@ -1,10 +1,7 @@
 # Chebba-PID register cloning
 
-# Split loads into groups of at most 22, so that the antenna diodes that
-# routing may add keep every register within the limit of 24.
 set clone_limit 24
-set group_limit 22
-set clone_file $flow_dir/reports/4_clones.csv
+set clone_file $flow_dir/reports/3_clones.csv
 
 # Return true for a cell that passes its input on unchanged or inverted.
 proc is_repeater {master_name} {
@@ -86,16 +83,6 @@ proc split_loads {loads count} {
     [split_loads [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-proc centroid {loads} {
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    set x [expr {$x + [lindex $load 2]}]
-    set y [expr {$y + [lindex $load 3]}]
-  }
-  return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
-}
-
 # Return the net at the top of a buffer tree, and every net of the tree
 # with the polarity of that top.
 proc buffer_tree {net} {
@@ -153,11 +140,15 @@ proc pin_slack {inst pin_name} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
-# Count the signal inputs that no net drives.
+# Count the signal inputs that no net drives, leaving out the scan pins,
+# which stay open until the chains are stitched.
 proc floating_inputs {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+        continue
+      }
       if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
         incr count
       }
@@ -191,15 +182,25 @@ proc check_register_loads {limit} {
   puts "Register loads: at most $worst, limit $limit"
 }
 
-# Return a name for a new instance or net, based on a name and a number
-# that is raised until the name is free.
-proc free_name {kind base number} {
-  set block [ord::get_db_block]
-  while {[$block find$kind ${base}$number] ne "NULL"} {
-    incr number
+# load budget
+# Cloning runs before the scan chains are stitched, so that every clone is
+# placed and stitched like any other flip-flop. Stitching then adds one load
+# to every register, the scan input of its successor, so one load is held
+# back for it. Each group also keeps room for 4 antenna diodes, the most
+# that the repair after detailed routing put into the tree of one clone in
+# run r05b (u_buffer.rd_step_q_reg_clone4, 22 loads at the clock tree stage
+# and 26 after routing). The register fanout check counts diodes as loads.
+set scan_load 1
+foreach inst [rule_registers] {
+  set pin [$inst findITerm SCD]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set scan_load 0
+    puts "Register cloning: the scan chains are already stitched, so the clones will be on no chain"
+    break
   }
-  return ${base}$number
 }
+set diode_room 4
+set group_limit [expr {$clone_limit - $scan_load - $diode_room}]
 
 # clone rounds
 # The inputs of a clone load the registers that drive them, so a register
@@ -226,7 +227,7 @@ for {set round 1} {$round <= 6} {incr round} {
     trace_loads [$output getNet] 0 loads repeaters ports
     set count [expr {[llength $loads] + [llength $ports]}]
     set slack [pin_slack $inst [[$output getMTerm] getName]]
-    if {$count <= $clone_limit && ($slack >= 0 || $count <= $clone_limit / 2)} {
+    if {$count + $scan_load <= $clone_limit && ($slack >= 0 || $count <= $clone_limit / 2)} {
       continue
     }
     lappend candidates [list $inst $output $loads $repeaters $ports $slack]
@@ -234,7 +235,7 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![llength $candidates]} {
     break
   }
-  puts "Register cloning, round $round: [llength $candidates] registers over $clone_limit loads or on failing paths"
+  puts "Register cloning, round $round: [llength $candidates] registers over [expr {$clone_limit - $scan_load}] loads or on failing paths"
 
   foreach candidate $candidates {
     lassign $candidate inst output loads repeaters ports slack
@@ -253,7 +254,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set path_end [lindex [find_timing_paths -from [get_pins "$name/[[$output getMTerm] getName]"] -path_delay max] 0]
     set path "[get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"
     set path_slack [format %.3f [get_property $path_end slack]]
-    set reason [expr {$count > $clone_limit ? "fanout" : "slack"}]
+    set reason [expr {$count + $scan_load > $clone_limit ? "fanout" : "slack"}]
     set limit [expr {$reason eq "fanout" ? $group_limit : $group_limit / 2}]
 
     # Split the loads. The original keeps the group with its scan successor,
@@ -321,11 +322,11 @@ for {set round 1} {$round <= 6} {incr round} {
         $driver setPlacementStatus PLACED
 
         # Take each input from the nearest net of its buffer tree, so that
-        # the reset and scan enable trees keep short leaf nets. A tied input
-        # gets a tie cell of its own, within the fanout limit. Each clone
-        # shifts from the one before it and the first from the original, so
-        # cloning loads no other register of the chain, and every clone can
-        # still be loaded by shifting.
+        # the reset tree keeps short leaf nets. A tied input gets a tie cell
+        # of its own, within the fanout limit. The scan pins of an
+        # unstitched original are open and stay open. On a stitched database
+        # each clone shifts from the one before it and the first from the
+        # original, so that every clone can still be loaded by shifting.
         set net [odb::dbNet_create $block [free_name Net [$old_net getName]_clone 1]]
         foreach iterm [$inst getITerms] {
           set pin_net [$iterm getNet]
@@ -383,7 +384,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 close $channel
-puts "Register cloning: $clone_count clones in [expr {$round - 1}] rounds, written to $clone_file"
+puts "Register cloning: $clone_count clones in [expr {$round - 1}] rounds, groups of at most $group_limit loads, written to $clone_file"
 
 # Rebuffer the split nets and legalize
 global_connect
@@ -391,7 +392,7 @@ estimate_parasitics -placement
 repair_design -match_cell_footprint
 detailed_placement
 check_placement
-check_register_loads $clone_limit
+check_register_loads [expr {$clone_limit - $scan_load}]
 if {[floating_inputs] != $floating} {
   error "cloning left [expr {[floating_inputs] - $floating}] inputs floating"
 }

@@ -43,6 +43,28 @@ proc find_macro {master_name pattern} {
   return [lindex $found 0]
 }
 
+# Return a name for a new instance or net, based on a name and a number
+# that is raised until the name is free.
+proc free_name {kind base number} {
+  set block [ord::get_db_block]
+  while {[$block find$kind ${base}$number] ne "NULL"} {
+    incr number
+  }
+  return ${base}$number
+}
+
+# Return the mean location of a list of loads, whose x and y stand at a
+# given index of each load and the one after it.
+proc centroid {loads {index 2}} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load $index]}]
+    set y [expr {$y + [lindex $load $index+1]}]
+  }
+  return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
+}
+
 # Read the constraints and stop at any STA warning raised while reading them,
 # so that a name that matches nothing fails the stage.
 proc read_constraints {} {
@@ -166,4 +188,73 @@ proc check_unconstrained {} {
     error "[llength $unconstrained] unconstrained endpoints, among them:\n[join [lrange $unconstrained 0 19] \n]"
   }
   puts "Endpoints: none unconstrained"
+}
+
+# Put a buffer beside every signal pin of the SRAMs whose slow-corner edge
+# (input) or load (output) exceeds a fraction of the macro's limit. The
+# buffer drives an input pin, or takes an output pin's long wire.
+proc buffer_macro_pins {slew_limit cap_limit slew_fraction cap_fraction} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set slow [sta::find_scene slow]
+  set clock_pins [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+  set inputs 0
+  set outputs 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::sram_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      if {$pin_name in $clock_pins} {
+        continue
+      }
+      set pin [get_pins $pin_name]
+      if {[$iterm isOutputSignal]} {
+        set value [expr {[sta::Net_capacitance [get_nets [$net getName]] $slow max] * 1e15}]
+        set limit $cap_limit
+        set fraction $cap_fraction
+      } else {
+        set value [get_property $pin slew_max]
+        set limit $slew_limit
+        set fraction $slew_fraction
+      }
+      if {$value <= $fraction * $limit} {
+        continue
+      }
+
+      # Step off the macro edge nearest to the pin, into the first row.
+      lassign [$iterm getAvgXY] found x y
+      set step [expr {1.5 * $row_height}]
+      set distances [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+      switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set y [expr {[$box yMin] - $step}] }
+        1 { set y [expr {[$box yMax] + $step}] }
+        2 { set x [expr {[$box xMin] - $step}] }
+        3 { set x [expr {[$box xMax] + $step}] }
+      }
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      puts [format "macro pin %s: %.3f against %.3f" $pin_name $value $limit]
+      if {[$iterm isOutputSignal]} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+          -buffer_name macro_output_buffer -net_name macro_output_net
+        incr outputs
+      } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+          -buffer_name macro_input_buffer -net_name macro_input_net
+        incr inputs
+      }
+    }
+  }
+  puts "Macro pin buffers: $inputs inputs, $outputs outputs"
 }

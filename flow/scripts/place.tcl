@@ -59,6 +59,9 @@ dict for {inst points} $read_sources {
 }
 puts "Read registers: [dict size $read_sources] moved to their macro pins"
 
+# register cloning
+source [file join [file dirname [info script]] clone.tcl]
+
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -82,6 +85,7 @@ check_macros
 check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_register_loads $clone_limit
 
 # timing summary
 report_worst_slack -max -digits 3

@@ -84,14 +84,35 @@ foreach inst $scan_flops {
   }
 }
 
+# Follow a net back through buffers to the top of its tree, stopping below
+# the buffer that the port drives.
+proc scan_tree_top {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]]} {
+      return $net
+    }
+    set net $input
+  }
+}
+
 # scan enable
-# Take the net that already feeds the clock gates' test enables, so that the
-# flip-flops and the clock gates share one scan_en tree.
+# Take the top of the tree that feeds the clock gates' test enables, so that
+# the flip-flops and the clock gates share one scan_en tree. Register cloning
+# repairs the design before stitching and may already have buffered it.
 set scan_enable_nets {}
 foreach inst [$scan_block getInsts] {
   if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm SCE] getNet]
-    if {$net ne "NULL" && $net ni $scan_enable_nets} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set net [scan_tree_top $net]
+    if {$net ni $scan_enable_nets} {
       lappend scan_enable_nets $net
     }
   }

@@ -80,9 +80,14 @@ elif mode == "stray":
     text = text[:end] + with_pin(copy_of(target, target + "_stray"), "SCD", "1'b0") + text[end:]
     print(f"chain {chain}: {target}_stray added beside the chain")
 else:
-    # Add a clone that shares the scan data of its original.
-    text = text[:end] + copy_of(target, target + "_clone1") + text[end:]
-    print(f"chain {chain}: {target}_clone1 added beside its original")
+    # Add a clone that shares the scan data of its original, under a clone
+    # number that the netlist does not use yet.
+    number = 1
+    while f"{target}_clone{number} " in text:
+        number += 1
+    clone = f"{target}_clone{number}"
+    text = text[:end] + copy_of(target, clone) + text[end:]
+    print(f"chain {chain}: {clone} added beside its original")
 
 with open(output_file, "w") as output:
     output.write(text)
