@@ -15,20 +15,25 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $flow_dir/reports
 file mkdir $reports
 
-# register cloning
-source [file join [file dirname [info script]] clone.tcl]
+# clock gate cloning
+source [file join [file dirname [info script]] gate_clone.tcl]
 
 # clock tree
 # Liberty allows a fanout of 8 on every net, the clock included, so the
 # leaf clusters hold at most 8 sinks. Three quarters of the registers sit
-# behind 22 clock gates, each with a tree of its own, so the levels are
-# balanced across the gates. On the placed database of run r04 this and
-# buffers every 100 um gave the same spread of register arrivals at slow
-# as the stock 50 um without balancing (2.34 to 3.07 ns before any
-# repair), with 22 fewer buffers.
+# behind the clock gates and their clones, each with a tree of its own, so
+# the levels are balanced across the gates.
+# The tree builder puts the clock gates on the macros' tree, whose default
+# clusters of 4 may span the whole die (1569 um). The gates are clustered
+# by 8 within 100 um instead, which brought the mean register arrival at
+# slow from 2.85 to 2.76 ns with the gate clones. With buffers every
+# 100 um, the trunk to the register leaves then held 11 buffers (1.2 ns at
+# slow). Every 200 um took the mean to 2.42 ns with the same spread
+# (-0.33 to +0.39 ns about the mean), and setup met after the stage.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -balance_levels -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 200 -balance_levels -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -repair_clock_nets
 detailed_placement
 
@@ -177,6 +182,38 @@ repair_clock_nets -max_wire_length 300
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 detailed_placement
 estimate_parasitics -placement
+
+# Upsize the drivers of slow clock pins. After the repair, the few clock
+# pins with edges over 120 ps at slow hang on leaf wires of 200 to 400 um
+# behind the repair's sg13g2_buf_4 and sg13g2_buf_8. Cutting the wires at
+# 200 um instead unbalanced the tree (mean register arrival 3.06 against
+# 2.76 ns at slow), so only these drivers take sg13g2_buf_16.
+set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
+set upsized {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match *gcp* [$master getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq "" || [get_property $pin slew_max] <= 0.12} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver [$driver getInst]
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [$driver getMaster] ne $strong_master} {
+    lappend upsized $driver
+  }
+}
+foreach driver [lsort -unique $upsized] {
+  $driver swapMaster $strong_master
+}
+puts "Clock leaf drivers upsized: [llength [lsort -unique $upsized]]"
+detailed_placement
+estimate_parasitics -placement
 set channel [open $reports/4_cts_macros.rpt w]
 puts $channel [format "%-28s %9s %9s %11s %9s" macro "input ns" "read ns" "advance ns" "moved ns"]
 dict for {inst figures} $arrivals {
@@ -199,6 +236,7 @@ global_connect
 estimate_parasitics -placement
 
 # checks
+check_gating
 check_placed
 check_macros
 check_supply_pins
