@@ -106,6 +106,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $port_count inputs buffered"
 
+# macro pin buffers
+# As at global route, a signal pin of the six SRAMs whose slow-corner figure
+# exceeds a fraction of its Liberty limit gets a buffer beside it. The
+# parasitics here are sign-off's, so both fractions are 0.9. The fast corner
+# is up to 8% tighter at the inputs, since its limit is 0.64 of the slow one
+# and its edges are 0.67 to 0.69 of the slow ones, and the rest is left for
+# the wires that the next round routes.
+buffer_macro_pins 0.595 64.0 0.9 0.9
+
 # slow edges
 # Sign-off allows 2.5 ns at the slow corner; a net whose edge is slower than
 # 1.2 ns here, at the nominal extraction, has its driver sized up to the next

@@ -94,5 +94,8 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_design_area
+report_check_types -max_slew -max_capacitance -violators > $reports/6_final_limits.rpt
+puts [format "Liberty limits: %d slew and %d capacitance violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/6_final_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/6_final_hold.rpt

@@ -89,15 +89,30 @@ if {$failed} {
   error "global route: $message"
 }
 write_guides $flow_dir/5_route.guide
+estimate_parasitics -global_routing
+puts "At global route"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# macro pin buffers
+# The SRAM pins have Liberty limits far below the cells' (0.595 ns and 64 fF
+# at the slow corner), and their nets can run around the macro column. A
+# signal pin of the six SRAMs whose slow-corner estimate here exceeds a
+# fraction of its limit gets a buffer beside it, which drives an input pin or
+# takes an output pin's long wire. A buffer at the driver end leaves the
+# wire's own delay on the pin (u_bank0_high/A_WEN went only from 0.854 to
+# 0.785 ns that way).
+# The fractions come from run r05b, global route against sign-off. Input
+# edges grew by up to 1.52 times (A_WEN, 0.560 to 0.854 ns) and the fast
+# corner is up to 8% tighter against its own limit, so inputs take 0.6.
+# Output loads grew by up to 1.27 times (A_DOUT[54], 47 to 58 fF), so
+# outputs take 0.75.
+buffer_macro_pins 0.595 64.0 0.6 0.75
 
 # repair at global route
 # Repair holds transitions to 1 ns, well inside Liberty's 2.5 ns, because
 # the slow edges that Liberty allows cost up to a nanosecond on a path once
 # the wires are real. The 15% margins cover the maximum RC of sign-off.
-estimate_parasitics -global_routing
-puts "At global route"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
 global_route -start_incremental
@@ -106,20 +121,24 @@ global_route -end_incremental -congestion_report_file $reports/5_route_congestio
 
 # Repair setup and hold in rounds, because legalizing the repairs and
 # routing them again moves the slack.
-# Setup keeps a margin here, because detailed routing took 0.7 to 0.9 ns of
-# setup from the global-route estimate in runs r05a and r05b.
+# Setup keeps a margin of 0.3 ns here. With the calibrated layer values,
+# global route was within 0.3 ns of the extracted slack on 91 of run r05b's
+# 100 worst endpoints.
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
-  if {[worst_slack -max] >= 0.2 && [worst_slack -min] >= 0.05} {
+  if {[worst_slack -max] >= 0.3 && [worst_slack -min] >= 0.05} {
     break
   }
   puts "Repair round $round"
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -match_cell_footprint
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 }
+# Route every net again from scratch, because incremental routing after
+# the repairs left guides that miss a pin (DRT-0206 in run r06a).
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion_final.rpt
 estimate_parasitics -global_routing
 puts "After repair at global route"
 report_worst_slack -max -digits 3
@@ -149,7 +168,13 @@ check_placement -verbose
 global_connect
 
 # detailed route
+# CHEBBA_ROUTE_STOP=global ends the stage here, with the database written, to
+# judge a change at global route without the hour of detailed routing.
 write_db $flow_dir/5_route_global.odb
+if {[info exists ::env(CHEBBA_ROUTE_STOP)] && $::env(CHEBBA_ROUTE_STOP) eq "global"} {
+  puts "Stopped before detailed routing: $flow_dir/5_route_global.odb"
+  exit
+}
 set route_options [list -output_drc $reports/5_route_drc.rpt -output_maze $flow_dir/5_route_maze.log \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
