@@ -33,6 +33,26 @@ whole block, and each strap is a pin. Connect them from TopMetal2, which the
 block leaves free. The block's static IR drop is held to 3% of 1.2 V per
 rail, fed from those pins; your grid's drop comes on top.
 
+Inside the block, Metal1 rails follow the rows and join the TopMetal1
+straps (4 um wide, 60 um pitch). Metal5 straps (1.8 um wide, 37.8 um pitch)
+run under them. Each SRAM has its own Metal5 straps (2 um wide, 30 um
+pitch) across its Metal4 supply pins. Sign-off measured a static drop of
+1.04 mV (0.09%) in run r05b.
+
+Clock
+-----
+
+The clock tree starts at the ``clk`` pin and reaches every register and
+SRAM inside the block. Its mean insertion delay to the registers is given
+below, and your tree must balance the block's ``clk`` pin against it.
+
+==============================  ===============  ===============
+Corner                          Insertion delay  Run
+==============================  ===============  ===============
+Slow (1.08 V, 125 C)            2.73 ns          r05b
+Fast (1.32 V, -40 C)            1.21 ns          r05b
+==============================  ===============  ===============
+
 Timing budgets
 --------------
 
@@ -49,8 +69,29 @@ Interface       Input delay     Output delay   Load and driver
 ``scan_*``      10 ns at 40 ns  10 ns at 40 ns  20 fF, scan shift only
 ==============  ==============  =============  ===================================
 
+The worst slack that sign-off found at each interface in run r05b is
+given below, for setup at the slow corner and hold at the fast corner.
+
+==================  ===========  ==========
+Interface           Setup slow   Hold fast
+==================  ===========  ==========
+``trk_in_*`` in     1.183 ns     0.070 ns
+``trk_in_ready``    3.572 ns     0.219 ns
+``res_*``           2.413 ns     0.293 ns
+``evt_in``          2.328 ns     0.142 ns
+``evt_out``         2.891 ns     0.216 ns
+==================  ===========  ==========
+
+Reset
+-----
+
 ``rst_n`` is asynchronous. Its assertion must reach the block within one
-clock period; its release is synchronized inside the block.
+clock period, and its release is synchronized inside the block. Hold it low
+across at least two rising edges of ``clk``. A reset clears the control
+state, drops ``trk_in_ready`` and ``res_valid``, sets ``res_data`` to 0 and
+discards every track and result in flight. The configuration is kept, and
+the event-data pass-through is not reset. The interface document gives the
+full behaviour under Reset.
 
 Bring-up
 --------
@@ -65,15 +106,39 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. ``test_mode`` hands the flip-flops' resets to ``rst_n`` directly.
+25 MHz. In run r05b chains 0 to 2 held 619 flip-flops and chains 3 to 7
+held 618. The 286 register clones made with the clock tree were on no
+chain in that run, so these lengths will change. ``test_mode`` hands the flip-flops' resets to ``rst_n`` directly.
 Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
 to its capture: the scan shift constraints give them no budget, and sign-off
 lists them as static in that mode. In mission mode tie ``scan_en``,
 ``test_mode`` and ``scan_in`` low.
 
+The SRAMs' built-in test ports are not brought out. Inside the block, each
+SRAM has its BIST enable, clock, strobes, address, data and mask inputs tied
+to 0, ``A_DLY`` tied to 1 as the datasheet requires, and its bit mask
+``A_BM`` tied to all ones. The SRAM arrays are therefore not reachable from
+the scan chains or from any port.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty models at the
-slow and fast corners, the routed netlist, SPEF at both corners and the SDC
-of each mode into ``build/handoff/``.
+``make handoff`` writes the views below into ``build/handoff/``. The slow
+corner is 1.08 V at 125 C, and the fast corner is 1.32 V at -40 C for the
+cells and -55 C for the SRAMs, whose fast view is characterized there.
+
+==========================  ================================================  ==========
+View                        Contents                                          Corner
+==========================  ================================================  ==========
+``chebba_pid.gds``          Final layout, copied from the flow                --
+``chebba_pid.lef``          Abstract with pins, supply straps and blockages   --
+``chebba_pid.v``            Routed netlist, and ``.pg.v`` with supply pins    --
+``chebba_pid_CORNER.lib``   Timing model of the mission mode                  slow, fast
+``chebba_pid_CORNER.spef``  Extracted parasitics, capacitance x1.12 or x0.88  slow, fast
+``chebba_pid_MODE.sdc``     Flat constraints of ``func`` or ``scan_shift``    slow
+==========================  ================================================  ==========
+
+Each Liberty model is written in a session that loads its own corner alone,
+from the mission-mode constraints without input drivers and without the
+on-chip derates, because your own timing applies both. The SDC carries port
+budgets resolved against the block's clock tree at the slow corner.

@@ -578,7 +578,8 @@ if {[llength $chain_ports] == 0} {
     while {[dict exists $successors $current]} {
       set next [dict get $successors $current]
       if {[llength $next] > 1} {
-        lappend problems "$current feeds [llength $next] scan data pins"
+        set label [expr {[catch {$current getName} name] ? $current : $name}]
+        lappend problems "$label feeds [llength $next] scan data pins"
       }
       set current [lindex $next 0]
       incr length

@@ -41,16 +41,56 @@ foreach file [concat [list $odb_file $sdc_file] $liberty_files] {
 }
 puts "reading $odb_file"
 read_db $odb_file
+define_corners slow
 foreach file $liberty_files {
   read_liberty $file
 }
-puts "reading $sdc_file"
-if {[catch {read_sdc $sdc_file} message]} {
-  cannot_run "SDC: $message"
-}
 set block [ord::get_db_block]
 
-# Estimate or read the parasitics
+# Read the constraints, with the clock propagated once the tree is built
+proc read_constraints {tree_built} {
+  global sdc_file
+  set ::clock_tree_built $tree_built
+  puts "reading $sdc_file"
+  if {[catch {read_sdc $sdc_file} message]} {
+    cannot_run "SDC: $message"
+  }
+}
+
+# Stop unless the parasitics cover every driven net
+# The clock tree's dummy loads drive no net, so outputs without a net or
+# without a load are passed over.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    cannot_run "no parasitic annotation summary:\n$text"
+  }
+  set block [ord::get_db_block]
+  set missing [list]
+  set section [lindex [regexp -inline {Found \d+ unannotated drivers\.\n((?: \S+\n)*)} $text] 1]
+  foreach pin_name $section {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 $split-1]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin_name $split+1 end]]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          continue
+        }
+      }
+    }
+    lappend missing $pin_name
+  }
+  if {[llength $missing] > 0 || $partial > 0} {
+    cannot_run "[llength $missing] driven nets without parasitics and $partial partly without, among them [lrange $missing 0 4]"
+  }
+}
+
+# Find out how far the layout has come
 set routed 0
 set guided 0
 foreach net [$block getNets] {
@@ -62,23 +102,62 @@ foreach net [$block getNets] {
     set guided 1
   }
 }
+
+# Read or extract the parasitics as sign-off does
+# Routed parasitics come before the constraints, because the port budgets
+# take their reference pin from the clock arrivals in force when the SDC is
+# read. The slow corner alone is kept from the flow's corner scales.
+if {$spef_file ne "" || $routed} {
+  source [file join $root flow scripts rc.tcl]
+  set ::rc_scale [dict create slow [dict get $::rc_scale slow]]
+  set scratch [file join [setting TMPDIR /tmp] chebba_stages.[pid]]
+  file mkdir $scratch
+}
 if {$spef_file ne ""} {
   if {![file exists $spef_file]} {
     cannot_run "$spef_file does not exist"
   }
   set parasitics "SPEF $spef_file"
-  read_spef $spef_file
+  set stream [open $spef_file]
+  set head [read $stream 4096]
+  close $stream
+  if {![regexp -line {^\*C_UNIT +(\S+) +PF *$} $head -> unit]} {
+    cannot_run "$spef_file has no *C_UNIT line in PF"
+  }
+  # A nominal SPEF gets the slow scale, and one already at that scale is
+  # read as it is.
+  set scaled_spef [file join $scratch [file tail $spef_file]]
+  if {$unit == 1} {
+    file copy $spef_file $scaled_spef
+    set failed [catch {read_corner_spef $scaled_spef} message]
+  } elseif {$unit == [dict get $::rc_scale slow]} {
+    set failed [catch {read_spef -corner slow $spef_file} message]
+  } else {
+    file delete -force $scratch
+    cannot_run "$spef_file has capacitance unit $unit PF, neither nominal nor slow"
+  }
+  file delete -force $scratch
+  if {$failed} {
+    cannot_run "SPEF: $message"
+  }
+  check_annotation
+  read_constraints 1
 } elseif {$routed} {
-  # Extract with the slow corner's capacitance, and read the SPEF back so
-  # that the timer is annotated.
-  set parasitics "extracted from the routed wires"
-  source [file join $root flow handoff corners.tcl]
-  extract_corner slow [file join [file dirname $odb_file] stage_report_slow.spef]
+  set parasitics "extracted from the routed wires, capacitance x[dict get $::rc_scale slow]"
+  set failed [catch {extract_corners [file join $scratch stage_report.spef]} message]
+  file delete -force $scratch
+  if {$failed} {
+    cannot_run "extraction: $message"
+  }
+  check_annotation
+  read_constraints 1
 } elseif {$guided} {
+  read_constraints 0
   set parasitics "estimated from global routing"
   source $platform/setRC.tcl
   estimate_parasitics -global_routing
 } else {
+  read_constraints 0
   set parasitics "estimated from placement"
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -185,6 +185,19 @@ else
 fi
 handoff handoff_no_corner fail "CHEBBA_CORNER must be" CHEBBA_ODB="$good_odb" CHEBBA_HANDOFF_VIEW=liberty CHEBBA_CORNER=typical
 
+# stage report on the routed database
+# Garble one line of the first net in the routed SPEF and expect the reader's
+# error to stop the report.
+if [ "$stages" = all ]; then
+  check stages_routed pass "every planned stage has endpoints" stage_report CHEBBA_ODB="$routed_odb"
+  awk '/^\*D_NET/ && !done {print; print "not a SPEF line"; done = 1; next} {print}' \
+    "${routed_odb%.odb}.spef" > "$work/garbled.spef"
+  check_bad stages_garbled_spef stages_routed "^cl2 +[0-9]+ +-?[0-9]" "cannot run: SPEF: " stage_report \
+    CHEBBA_ODB="$routed_odb" CHEBBA_SPEF="$work/garbled.spef"
+else
+  echo "NOT RUN  routed stage report cases: they need the final database (CHEBBA_CHECK_STAGES=all)"
+fi
+
 # reset X check
 check_shell xcheck_good pass "^xcheck: PASS" xcheck_sim.sh "$good_odb"
 if ! grep -q "^PASS  netlist" "$work/xcheck_good.log"; then
