@@ -107,6 +107,10 @@ report_worst_slack -min -digits 3
 # corner is up to 8% tighter against its own limit, so inputs take 0.6.
 # Output loads grew by up to 1.27 times (A_DOUT[54], 47 to 58 fF), so
 # outputs take 0.75.
+# The legalizer must have run in this session before a buffer is inserted
+# at a location, or the insertion stops on a floating-point exception.
+global_route -start_incremental
+detailed_placement
 buffer_macro_pins 0.595 64.0 0.6 0.75
 
 # repair at global route
@@ -115,7 +119,6 @@ buffer_macro_pins 0.595 64.0 0.6 0.75
 # the wires are real. The 15% margins cover the maximum RC of sign-off.
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 
@@ -136,9 +139,6 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 }
-# Route every net again from scratch, because incremental routing after
-# the repairs left guides that miss a pin (DRT-0206 in run r06a).
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion_final.rpt
 estimate_parasitics -global_routing
 puts "After repair at global route"
 report_worst_slack -max -digits 3
@@ -177,7 +177,36 @@ if {[info exists ::env(CHEBBA_ROUTE_STOP)] && $::env(CHEBBA_ROUTE_STOP) eq "glob
 }
 set route_options [list -output_drc $reports/5_route_drc.rpt -output_maze $flow_dir/5_route_maze.log \
   -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_options
+
+# Detailed routing can stop after its first pass with DRT-0206, on nets
+# whose guides miss a pin after the incremental routes (two nets in run
+# r06a). The router prints those nets to the stage log, which make writes
+# through tee. They are routed globally again and the router restarts.
+set failed [catch {detailed_route {*}$route_options} message]
+if {$failed} {
+  after 2000
+  set names {}
+  if {[file exists $flow_dir/logs/5_route.log]} {
+    set channel [open $flow_dir/logs/5_route.log]
+    set unvisited [regexp -all -inline -line {^Error: (\S+) \d+ pins? not visited} [read $channel]]
+    close $channel
+    set names [lsort -unique [lmap {line name} $unvisited {set name}]]
+  }
+  if {![llength $names]} {
+    error "detailed route: $message"
+  }
+  puts "Detailed route stopped on [llength $names] nets whose guides miss a pin: [join $names]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_options
+}
 
 # Repair the antennas that remain after detailed routing, and route again.
 set round 0
