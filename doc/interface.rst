@@ -40,6 +40,15 @@ A beat is accepted at a rising edge of ``clk`` at which ``trk_in_valid`` and
 ``trk_in_valid``. The sender may hold or drop a beat while ``trk_in_ready`` is
 low, and may insert idle cycles anywhere.
 
+Parameter
+---------
+
+=========  =======  ==========================================================
+Parameter  Default  Description
+=========  =======  ==========================================================
+``LANES``  12       Time bins that the gain array handles per cycle. The block is hardened at 12, and the figures in this document that depend on it are given at 12 lanes. A value of 6 is used only for trial synthesis.
+=========  =======  ==========================================================
+
 Tracklet format
 ---------------
 
@@ -171,23 +180,23 @@ packet bits 16+16i+15:16+16i. Words 0 to 7 go to table entries
 Thresholds (target 1) load every register below at once. The address is
 ignored.
 
-=======  ========  ================  =============================================
-Word     Bits      Register          Meaning
-=======  ========  ================  =============================================
-0        4:0       ``early_start``   First bin of the early window
-0        12:8      ``early_end``     Last bin of the early window
-1        4:0       ``late_start``    First bin of the late window
-1        12:8      ``late_end``      Last bin of the late window
-2        7:0       ``cluster_fraction``  Fraction of the total, in 1/256
-3        4:0       ``ct1``           First cluster-time boundary, a bin
-3        12:8      ``ct2``           Second cluster-time boundary, a bin
-4        3:0       ``m0``            Momentum threshold 0
-4        7:4       ``m1``            Momentum threshold 1
-4        11:8      ``m2``            Momentum threshold 2
-5 to 7   15:0      ``e0`` to ``e2``  Early charge thresholds
-8 to 10  15:0      ``l0`` to ``l2``  Late charge thresholds
-11       15:0      ``trigger``       Trigger threshold on the probability
-=======  ========  ================  =============================================
+=======  ========  ======================  =============================================
+Word     Bits      Register                Meaning
+=======  ========  ======================  =============================================
+0        4:0       ``early_start``         First bin of the early window
+0        12:8      ``early_end``           Last bin of the early window
+1        4:0       ``late_start``          First bin of the late window
+1        12:8      ``late_end``            Last bin of the late window
+2        7:0       ``cluster_fraction``    Fraction of the total, in 1/256
+3        4:0       ``ct1``                 First cluster-time boundary, a bin
+3        12:8      ``ct2``                 Second cluster-time boundary, a bin
+4        3:0       ``m0``                  Momentum threshold 0
+4        7:4       ``m1``                  Momentum threshold 1
+4        11:8      ``m2``                  Momentum threshold 2
+5 to 7   15:0      ``e0`` to ``e2``        Early charge thresholds
+8 to 10  15:0      ``l0`` to ``l2``        Late charge thresholds
+11       15:0      ``trigger``             Trigger threshold on the probability
+=======  ========  ======================  =============================================
 
 Bits not listed are ignored. A window is empty when its start is above its
 end, and bins 24 to 31 do not exist.

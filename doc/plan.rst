@@ -11,7 +11,7 @@ clock, full scan and clock gating, and holds six SRAM macros.
 
 What you see at the ports is specified in the interface document (Chebba-PID
 interface). This plan covers the inside: units, pipeline, memories,
-clocking, floorplan and the budgets that they rest on.
+clocking, floorplan, flow and the budgets that they rest on.
 
 Units
 -----
@@ -161,10 +161,10 @@ Clocking and reset
 ------------------
 
 There is one clock, ``clk``, 7.5 ns in mission mode and 40 ns in scan
-shift. Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
-``chebba_clock_gate``, on each gain layer, on the threshold registers and
-on the pipeline stages that hold valid data, each with its test enable on
-``scan_en``. The pass-through is not gated.
+shift. The RTL's 22 clock gates are ``sg13g2_slgcp_1`` cells behind the
+wrapper ``chebba_clock_gate``, on each gain layer, on the threshold
+registers and on the pipeline stages that hold valid data, each with its
+test enable on ``scan_en``. The pass-through is not gated.
 
 The reset is asserted asynchronously and released through the two-stage
 synchronizer ``chebba_reset_sync``. In test mode the synchronizer is
@@ -172,9 +172,84 @@ bypassed, so the tester controls the flip-flops' resets. The reset network
 is a buffered tree timed by recovery and removal and is outside the register
 fanout rule.
 
-Every flip-flop is a scan flip-flop. Eight chains are stitched by location
-after global placement, balanced within one flip-flop, and none ends on a
-synchronizer's first stage.
+Clock tree
+~~~~~~~~~~
+
+The tree is built in the clock tree stage on the placed database. Before it
+is built, each clock gate whose registers spread over more than 200 um in x
+or y is cloned by location. Its registers are halved along the wider side
+of their box until each group fits within 200 um, and a group of 8
+registers or fewer is not split further. The original keeps the group
+nearest to it, and each other group gets a clone named
+``<gate>_clone<N>`` with the original's clock, enable and test enable. Each
+gate and clone is placed at the centre of its group, so its tree stays
+below the 300 um at which the long-wire repair adds repeaters. The enable
+nets are then buffered again and the clones legalized. The stage lists the
+clones in ``reports/4_gate_clones.csv``.
+
+The ``clk`` pin has no port buffer, so the tree builder's root buffer is
+the first cell on the clock. From it the builder makes one tree for the six
+SRAMs and the clock gates and one for the registers that no gate drives,
+and each gate drives a separate tree below it. Leaf clusters hold at most
+8 registers within 50 um, because Liberty allows a fanout of 8 on the clock
+too. The gates and SRAMs are clustered by 8 within 100 um, since the
+builder's default clusters of 4 on their tree can span the whole die. The
+tree wires take a buffer every 200 um, from ``sg13g2_buf_2`` to
+``sg13g2_buf_16``. A buffer every 100 um put so many buffers on the trunk
+to the register leaves that their arrival grew late.
+
+The tree reaches each SRAM through a chain of delay buffers that balances
+it against the registers. After a first setup repair, an SRAM whose read
+path has less setup slack than its inputs is clocked early by half the
+difference, and by 1 ns at most, so that its read registers keep their hold
+margin at the fast corner. Its clock pin leaves the chain and is driven by
+a dedicated ``sg13g2_buf_8``, which stands at the driver of the chain net
+whose arrival is early enough, with another ``sg13g2_buf_8`` every 300 um on
+the way to the macro. The trunk thus gains one input pin and none of the
+wire to the macro. Chain buffers that drive nothing afterwards are removed.
+The early clock also widens the hold window of the 256x64 macros' data
+inputs. The advance of each SRAM is written to ``reports/4_cts_macros.rpt``.
+
+Clock wires longer than 300 um are then buffered, with ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` barred while the repair runs, because in run r04 the
+repair put ``sg13g2_buf_2`` cells on 400 fF leaf nets, which gave 1.3 ns
+edges once routed. The driver of each clock pin whose edge is still over
+120 ps at the slow corner becomes an ``sg13g2_buf_16``. The stage ends with
+setup repair, hold repair at the fast corner, and a check that stops it when
+the enable of a clock gate is untimed or misses hold.
+
+The route stage puts the clock on Metal4 and Metal5, whose resistance is a
+third of the lower layers', because some leaf nets must run around the
+macro column. In each ECO round, a leaf net whose clock pins see an edge
+over 0.18 ns at the slow corner gets an ``sg13g2_buf_8`` at the centre of
+its slow registers.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop is a scan flip-flop. The floorplan stage replaces the
+flip-flops before the power grid exists, because ``scan_replace`` crashes
+on this kit once it does. The place stage stitches eight chains after
+global placement and register cloning, so the clones are stitched like any
+other flip-flop. No lockup latch is needed, because all flip-flops
+capture on the rising edge of ``clk``, directly or behind a clock gate.
+Stitching stops on any flip-flop that another clock or an inverted branch
+reaches.
+
+The scan order is a serpentine through the flip-flop centres. Bands of ten
+heights from 2 to 20 rows are cut across x or across y and walked along the
+other axis, turning at the end of each band, and the order with the least
+Manhattan length is kept. The order is cut into eight chains whose lengths
+differ by at most one. The second stage of the reset synchronizer follows
+its first stage, and where a chain would end on the first stage, the
+flip-flop after the pair is moved in front of it.
+
+The flip-flops take their scan enable from the top of the tree that feeds
+the clock gates' test enables, so both share one ``scan_en`` tree. Each
+chain ends in an ``sg13g2_buf_1`` beside its last flip-flop, which drives
+``scan_out[i]``. The chains reach their ``scan_in`` ports after the port
+buffers are placed, so the ECO puts a buffer at each of those ports. The
+chains are listed in shift order in ``reports/scan_chains.txt``.
 
 Floorplan
 ---------
@@ -186,19 +261,35 @@ buffer macros form a column on the west side.
 ===============================  ====================================================================
 Region                           Contents
 ===============================  ====================================================================
-West strip, about 40 um          ``evt_in`` pins on the west edge and pass-through stage 1
+West strip, 40.32 um             ``evt_in`` pins on the west edge and pass-through stage 1
 Macro column, north to south     Bank 0 low (R0, pins south), north lane channel, bank 1 low (MX, pins north), bank 0 high (R0, pins south), south lane channel, bank 1 high (MX, pins north)
 North lane channel               Read registers, ``gs`` landing registers, multipliers and product registers of the low-macro lanes
 South lane channel               The same for the high-macro lanes
 Logic column, channel mouths     Gain registers and gain select of each channel, first tree level
 Logic column, north              Ingress, flag array, ``trk_in_*``, ``clk`` and ``rst_n`` pins
-Logic column, middle and south   Trees, cluster detector, lookup and combiner; both table macros on the south edge (MX) with ``res_*`` and the test pins between them; pass-through stage 2 and ``evt_out`` pins on the east edge
+Logic column, middle and south   Trees, cluster detector, lookup and combiner, both table macros on the south edge (MX, pins north) with ``res_*`` and the test pins in the 120 um gap between them, pass-through stage 2 and ``evt_out`` pins on the east edge
 ===============================  ====================================================================
 
 Each channel pairs the early and the late macro of one bin group, so the
 bank mux is local to the channel. Metal1 to Metal4 are blocked over every
 macro and TopMetal1 carries no signals, so nothing crosses a macro from
 north to south, and the pass-through crosses the macro column on Metal5.
+
+Bank 0 low is flush with the north core edge and bank 1 high with the south
+one, and the two middle macros stand back to back on the row boundary
+nearest the middle of the core, so the channels share the rest of the core
+height. The table gap is centred in the logic column. No row is left within
+ten sites (4.8 um) of a macro's side or one row (3.78 um) of its top and
+bottom, which keeps cells off the macro edges and their straps. A band of
+20 um in front of each macro's pins is held to 50% density, so that the
+registers at the pins stay close without blocking the pin escapes. The
+pass-through flip-flops are placed in the row nearest their pin, stage
+1 in the west strip and stage 2 along the east core edge, and are held
+there through global placement.
+
+The pins of each group are spread evenly over their stretch of edge in bit
+order, on Metal2 on the north and south edges and on Metal3 on the west and
+east edges.
 
 Outline
 ~~~~~~~
@@ -209,20 +300,165 @@ standard-cell area plus the macro area, divided by the core area, is 0.52.
 The die is 1.6 times as wide as high.
 
 The macros take 4 x 93,180 + 2 x 28,127 = 428,976 um2. With about
-0.52 mm2 of standard cells after scan replacement, the core is
-(0.52 + 0.43) / 0.52 = 1.83 mm2, or about 1,710 x 1,070 um. Four macro rows
-of 118.78 um take 475 um of that height, so each lane channel is about
-(1,070 - 475) / 2 = 297 um high. The floorplan script computes these figures
-from the synthesized netlist and prints them.
+0.562 mm2 of standard cells after scan replacement, the core is
+(0.562 + 0.429) / 0.52 = 1.91 mm2. The core margins are 10.08 um in x and
+11.34 um in y, which keep the core on the site grid (0.48 um) and the row
+grid (3.78 um). The core height is rounded to an even number of rows and
+the die width to whole sites, which gives a core of 1,757.76 x 1,088.64 um
+and a die of 1,777.92 x 1,111.32 um, with 51.77% at placement entry (run
+r02). Four macro rows of 118.78 um take 475.12 um of the core height, so
+each lane channel is (1,088.64 - 475.12) / 2 = 306.76 um high. The
+floorplan script computes these figures from the synthesized netlist and
+prints them.
 
 Power grid
 ~~~~~~~~~~
 
-Metal1 followpins feed the rows. Metal5 straps run across the rows and
-across every macro's Metal4 supply pins. TopMetal1 straps cross them and
-are also the block's supply pins. TopMetal2 is left to the chip. Signals
-are routed on Metal2 to Metal5. The static IR drop limit is 3% of 1.2 V on
+Metal1 rails follow the rows and reach the TopMetal1 straps, which run
+north to south, through a via stack at every crossing. The TopMetal1 straps
+are also the block's supply pins. Metal5 straps run along the rows, each
+midway between two rails, and connect to TopMetal1 only, so they add no via
+stack along the rows. They form a separate grid, because the grid
+generator treats rails without an orthogonal layer above them as gaps to
+repair. Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins,
+which run its full height, and connect to both. The SRAM array supply joins
+``VDD``. The strap widths and pitches are listed in the integration notes
+(Chebba-PID integration notes, Supplies).
+
+TopMetal2 is left to the chip. Signals are routed on Metal2 to Metal5, and
+the clock on Metal4 and Metal5. The static IR drop limit is 3% of 1.2 V on
 each rail, fed from the TopMetal1 pins.
+
+Flow
+----
+
+Synthesis runs in ORFS, flat, with the slow views and ABC's area script.
+The stages after it are the project's OpenROAD scripts in
+``flow/scripts``, run by ``make``. Each stage reads the previous stage's
+database and runs again only when the content of its inputs changes.
+
+=================  ====================  ==========================================================================================
+Stage              Target                Work
+=================  ====================  ==========================================================================================
+``1_synth``        ``make synth``        ORFS synthesis, register names restored
+``2_floorplan``    ``make floorplan``    One tie cell per tied pin, synthesis buffers removed, scan replacement, core and die, tracks, macros, pins, keep-out rings, pin bands, pass-through registers, power grid
+``3_place``        ``make place``        Port buffers, global placement, shared tie cells, read registers at the macro pins, register cloning, scan chains, electrical and setup repair
+``4_cts``          ``make cts``          Clock gate clones, clock tree, macro clocks, long-wire repair, leaf driver upsizing, setup and hold repair
+``5_route``        ``make route``        Global route, macro pin buffers, repair at global route, antenna repair, detailed route, extraction
+``5_eco``          ``make eco``          First repair round on the extracted wires, routing only the nets that it changed
+``5_eco2``         ``make eco``          Second round, on the first round's wires
+``6_final``        ``make final``        Fill, routing and antenna checks, netlist, DEF, GDS, extraction, Liberty limit report
+=================  ====================  ==========================================================================================
+
+The flow times one set of constraints that leaves ``scan_en`` and
+``test_mode`` free and gives the scan ports the tracklet budget, so that
+shift paths are repaired for hold along with the mission paths. Each
+stage loads both corners, so hold is repaired at the fast corner against
+setup at the slow one.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts the routed block once with the kit's OpenRCX rules and
+the technology LEF's cut resistances, then times the slow corner with the
+capacitance scaled by 1.12 and the fast corner with 0.88. Every stage from
+placement on times both corners the same way. The route stage, each ECO
+round and the final stage extract once after writing their database, and
+each corner reads the SPEF with its scale. Timed this way, run r05b's
+final database gives sign-off's setup slack (run record "r05: correlation
+of the pre-route estimate with extraction", Comparison).
+
+Before extraction, the estimates take values calibrated on run r05b's
+extraction (same record, Calibration). Resistance is the platform's, cuts
+take the LEF's resistance, and each capacitance is scaled for its corner
+as at sign-off.
+
+=======================  ===========================================================
+Estimate                 Capacitance before the corner scale
+=======================  ===========================================================
+Metal2 to Metal4         0.9 of the platform's, 0.152, 0.165 and 0.149 fF/um
+Metal5                   Metal4's platform value, 0.166 fF/um, since Metal5 is as thin as Metal4 in this kit
+Placement, signal wires  1.1 of the platform's
+Placement, clock wires   The platform's
+=======================  ===========================================================
+
+Repair margins
+~~~~~~~~~~~~~~
+
+=============================  ============  ===========  ===============================================
+Step                           Setup (ns)    Hold (ns)    Repair
+=============================  ============  ===========  ===============================================
+Placement                      0             None         Buffering and sizing, ideal clocks
+Clock tree                     0             0.03         Buffering and sizing
+Global route, up to 3 rounds   0.3           0.05         Buffering and sizing, legalized and routed again after each round
+ECO rounds                     0.1           0.1          Sizing alone for setup, delay buffers for hold
+=============================  ============  ===========  ===============================================
+
+The margin at global route covers the estimate's error. With the
+calibrated values, global route was within 0.3 ns of the extracted slack on
+91 of run r05b's 100 worst endpoints. The route stage stops before
+detailed routing when setup at global route is below -0.5 ns or hold below
+-0.05 ns. When detailed routing stops after its first pass on nets whose
+guides miss a pin (DRT-0206), the stage routes those nets globally again
+and restarts the router once. With ``CHEBBA_ROUTE_STOP=global`` the stage stops after writing
+``5_route_global.odb``, which lets you judge a change at global route
+without the detailed route. In the ECO rounds setup is mended by sizing
+alone, because nets that a repair creates have no wires in that session
+and new buffer trees would look free of wire.
+
+Electrical repair at global route holds edges to 1 ns with 15% margins on
+slew and load, well inside Liberty's 2.5 ns, because slow edges cost up to
+a nanosecond on a path once the wires are real. Each ECO round sizes up the
+driver of a net with an edge over 1.2 ns, or buffers it where no larger
+size exists. The final stage reports the Liberty slew and capacitance
+violations.
+
+The SRAM pins have Liberty limits far below the cells' (0.595 ns and 64 fF
+at the slow corner). A signal pin of an SRAM whose slow-corner edge or load
+exceeds a fraction of its limit gets an ``sg13g2_buf_4`` one and a half rows
+off the nearest macro edge, which drives an input pin or takes an output
+pin's long wire. A buffer at the driver would leave the wire's delay on
+the pin.
+
+==============  ==========  ===========  =======================================================
+Step            Input edge  Output load  Reason
+==============  ==========  ===========  =======================================================
+Global route    0.6         0.75         In run r05b, input edges grew by up to 1.52 times and output loads by up to 1.27 times from global route to sign-off, and the fast corner is up to 8% tighter at the inputs
+ECO rounds      0.9         0.9          Sign-off's parasitics, with room for the wires of the next round
+==============  ==========  ===========  =======================================================
+
+Register cloning
+~~~~~~~~~~~~~~~~
+
+The register fanout rule covers all flip-flops except the clock gates and
+the reset synchronizer, and counts loads through buffers, inverters and
+delay cells, with ports and antenna diodes as loads. The place stage clones
+registers after the read registers have been moved to their macro pins and
+before the scan chains are stitched. A register is cloned when its loads,
+with the scan load that stitching adds, exceed 24, or when it is on a
+failing setup path and has more than 12 loads. A group made for fanout
+holds at most 19 loads. That leaves one load for the scan successor and
+four for antenna diodes, the most that the repair after detailed routing
+put into the tree of one clone in run r05b. A group made for slack holds at
+most 9.
+
+The loads are split by location, halving along the wider spread. The
+original keeps the group nearest to it, and each other group gets a clone
+named ``<register>_clone<N>``. A clone stands on the line from the original
+to its group's centre, at a share of the distance (0.1 to 0.9) set by the
+slack at the register's data input against the slack at its output, so read
+registers stay beside their macro pins. Each input of a clone comes from
+the nearest net of the original input's buffer tree, and a tied input gets
+a tie cell of its own. Loads of the other polarity share one
+``sg13g2_inv_1`` at their centre. A clone's inputs load the registers that
+drive them, so cloning repeats, for up to six rounds, until no register is
+over. The stage stops if a register then drives more than 23 loads or an
+input is left floating, and checks the limit of 24 again at its end, after
+stitching.
+
+The place stage lists its clones in ``reports/3_clones.csv``, and
+``make clone-table`` writes ``runs/clones.csv`` from both clone tables of a
+finished build, the register clones and the clock gate clones.
 
 Budgets to check first
 ----------------------
