@@ -391,7 +391,7 @@ Step                           Setup (ns)    Hold (ns)    Repair
 Placement                      0             None         Buffering and sizing, ideal clocks
 Clock tree                     0             0.03         Buffering and sizing
 Global route, up to 3 rounds   0.3           0.05         Buffering and sizing, legalized and routed again after each round
-ECO rounds                     0.1           0.1          Sizing alone for setup, delay buffers for hold
+ECO rounds                     0.1           0.05         Sizing alone for setup, delay buffers for hold
 =============================  ============  ===========  ===============================================
 
 The margin at global route covers the estimate's error. With the

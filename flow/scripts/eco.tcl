@@ -185,9 +185,13 @@ slow_edge_repair 1.2 $dont_use_cells
 # repair on the extracted parasitics
 # Nets that a repair creates have no parasitics in this session, so setup is
 # mended by sizing alone and no electrical repair runs: new buffer trees
-# look free of wire here and came out slow once routed.
+# look free of wire here and came out slow once routed. Hold keeps the
+# margin of the repair at global route. These parasitics are sign-off's, so
+# a larger margin only adds delay cells: with 0.1 ns on the nominal
+# extraction, the first round of run r05b added 1,077 of them, most on
+# scan shift paths.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -match_cell_footprint
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 
 # Legalize only the new and resized cells. Every other cell is locked, so
 # that the clock tree and the routed neighbours keep their places.
