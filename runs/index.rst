@@ -129,7 +129,18 @@ the record that describes them.
      - DRC and LVS pass
      - 40,190
      - 1,168,901
-     - ``r05_committed_flow.rst``
+     - ``r05_committed_flow.rst``, ``r05_correlation.rst``, ``r05_cells.rst``
+   * - r06a corner parasitics, on r05b's floorplan
+     - 29af401
+     - detailed route (stopped, DRT-0206)
+     - -0.240 at global route
+     - -1.575
+     - +0.050
+     - 0
+     - --
+     - --
+     - --
+     - ``r06_closure.rst``
 
 Runs r03, r04 and r05b give sign-off's figures; r05a gives the flow's own figure after its first ECO round (setup and hold at the worst corner, with
 extracted parasitics). Cells count standard cells without the six macros (synthesis: as Yosys
