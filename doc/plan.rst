@@ -390,14 +390,14 @@ Step                           Setup (ns)    Hold (ns)    Repair
 =============================  ============  ===========  ===============================================
 Placement                      0             None         Buffering and sizing, ideal clocks
 Clock tree                     0             0.03         Buffering and sizing
-Global route, up to 3 rounds   0.3           0.05         Buffering and sizing, legalized and routed again after each round
+Global route, one round       0.3           0.05         Buffering and sizing, legalized and routed again
 ECO rounds                     0.1           0.05         Sizing alone for setup, delay buffers for hold
 =============================  ============  ===========  ===============================================
 
 The margin at global route covers the estimate's error. With the
 calibrated values, global route was within 0.3 ns of the extracted slack on
 91 of run r05b's 100 worst endpoints. The route stage stops before
-detailed routing when setup at global route is below -0.5 ns or hold below
+detailed routing when setup at global route is below -1.0 ns or hold below
 -0.05 ns. When detailed routing stops after its first pass on nets whose
 guides miss a pin (DRT-0206), the stage routes those nets globally again
 and restarts the router once. With ``CHEBBA_ROUTE_STOP=global`` the stage stops after writing

@@ -122,12 +122,14 @@ repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 
-# Repair setup and hold in rounds, because legalizing the repairs and
-# routing them again moves the slack.
-# Setup keeps a margin of 0.3 ns here. With the calibrated layer values,
-# global route was within 0.3 ns of the extracted slack on 91 of run r05b's
-# 100 worst endpoints.
-for {set round 1} {$round <= 3} {incr round} {
+# Repair setup and hold once. Setup keeps a margin of 0.3 ns here. With
+# the calibrated layer values, global route was within 0.3 ns of the
+# extracted slack on 91 of run r05b's 100 worst endpoints. In run r06b two
+# more rounds left the repair's own figures unchanged (setup -0.162, -0.250
+# and -0.250 ns, hold -0.027 ns), while the incremental routes of the
+# repaired nets took setup to -0.628 ns, where a fresh global route of the
+# same database gave -0.31 ns.
+for {set round 1} {$round <= 1} {incr round} {
   estimate_parasitics -global_routing
   if {[worst_slack -max] >= 0.3 && [worst_slack -min] >= 0.05} {
     break
@@ -147,9 +149,10 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # Stop before detailed routing unless timing is nearly met, because a
-# detailed route takes half an hour and the ECO stage mends only small
-# misses.
-set setup_floor -0.5
+# detailed route takes most of an hour. The ECO rounds mend up to about a
+# nanosecond of setup by sizing (r05b went from -0.729 to +0.191 ns on its
+# own extraction).
+set setup_floor -1.0
 set hold_floor -0.05
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
