@@ -390,7 +390,7 @@ Step                           Setup (ns)    Hold (ns)    Repair
 =============================  ============  ===========  ===============================================
 Placement                      0             None         Buffering and sizing, ideal clocks
 Clock tree                     0             0.03         Buffering and sizing
-Global route, one round       0.3           0.05         Buffering and sizing, legalized and routed again
+Global route, one round        0.3           0.05         Buffering and sizing, legalized and routed again
 ECO rounds                     0.1           0.05         Sizing alone for setup, delay buffers for hold
 =============================  ============  ===========  ===============================================
 
