@@ -224,6 +224,14 @@ macro column. In each ECO round, a leaf net whose clock pins see an edge
 over 0.18 ns at the slow corner gets an ``sg13g2_buf_8`` at the centre of
 its slow registers.
 
+The ECO also borrows time for registers that miss setup at their input
+while their output has at least 1.5 ns of slack, such as the registers
+behind the SRAM read. Their clock pins leave the leaf net for a chain of
+two ``sg13g2_buf_2`` and one ``sg13g2_buf_4`` of their own, which delays
+their clock by about 0.3 ns at slow. A register gets one chain at most, so
+that its arrival stays well inside the 1.2 ns that scan shift allows about
+the mean, and hold repair follows in the same round.
+
 Scan chains
 ~~~~~~~~~~~
 
