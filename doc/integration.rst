@@ -106,9 +106,9 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. In run r05b chains 0 to 2 held 619 flip-flops and chains 3 to 7
-held 618. The 286 register clones made with the clock tree were on no
-chain in that run, so these lengths will change. ``test_mode`` hands the flip-flops' resets to ``rst_n`` directly.
+25 MHz. In run r06b chains 0 to 3 hold 665 flip-flops and chains 4 to 7
+hold 664, with every register clone on a chain. ``test_mode`` hands the
+flip-flops' resets to ``rst_n`` directly.
 Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
 to its capture: the scan shift constraints give them no budget, and sign-off
 lists them as static in that mode. In mission mode tie ``scan_en``,

@@ -225,7 +225,7 @@ over 0.18 ns at the slow corner gets an ``sg13g2_buf_8`` at the centre of
 its slow registers.
 
 The ECO also borrows time for registers that miss setup at their input
-while their output has at least 1.5 ns of slack, such as the registers
+while their output has at least 1 ns of slack, such as the registers
 behind the SRAM read. Their clock pins leave the leaf net for a chain of
 two ``sg13g2_buf_2`` and one ``sg13g2_buf_4`` of their own, which delays
 their clock by about 0.3 ns at slow. A register gets one chain at most, so

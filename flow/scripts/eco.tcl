@@ -81,9 +81,10 @@ dict for {net_name sinks} $slow_sinks {
 puts "Clock edges: [dict size $slow_sinks] nets buffered beside their registers"
 
 # late clocks
-# A register that misses setup at its input while its output has plenty of
-# slack takes its clock through a chain of buffers of its own, so that it
-# captures later. The registers behind the SRAM read (rd_layer_q and its
+# A register that misses setup at its input while its output has 1 ns of
+# slack or more takes its clock through a chain of buffers of its own, so
+# that it captures later. In run r06b a limit of 1.5 ns left one clone
+# (rd_layer_q[2], 1.395 ns at its output) 0.136 ns short at its input. The registers behind the SRAM read (rd_layer_q and its
 # clones in run r06b) have 3.5 to 4 ns of slack ahead of them and none
 # behind. The chain adds about 0.3 ns at slow, well inside the 1.2 ns that
 # scan shift allows about the mean arrival, and hold repair follows. A
@@ -101,7 +102,7 @@ foreach name [lsort -unique $late_ends] {
     continue
   }
   set output [get_pins -quiet $inst_name/Q]
-  if {$output eq "" || [get_property $output slack_max] < 1.5} {
+  if {$output eq "" || [get_property $output slack_max] < 1.0} {
     continue
   }
   set clock_pin [[sta::sta_to_db_pin $pin] getInst]

@@ -93,8 +93,9 @@ script passes.
 | --- | --- |
 | `make synth` | ORFS synthesis to `build/flow/1_synth.v` |
 | `make floorplan` | Floorplan, scan replacement and power grid, `build/flow/2_floorplan.odb` |
-| `make place` | Placement, repair and the stage and density reports, `build/flow/3_place.odb` |
-| `make cts`, `make route`, `make eco`, `make final` | Clock tree with cloning, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
+| `make place` | Placement, register cloning, scan stitching, repair and the stage and density reports, `build/flow/3_place.odb` |
+| `make cts`, `make route`, `make eco`, `make final` | Clock tree with clock-gate cloning, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
+| `make clone-table` | `runs/clones.csv` from the run's register and clock-gate clone reports |
 | `make handoff` | Hand-off views in `build/handoff/` |
 | `make signoff` | The sign-off command and the own scripts on the final database |
 | `make test` | Everything that CI checks |
@@ -113,7 +114,8 @@ the latest stage under `build/flow`.
 | Script | What it measures |
 | --- | --- |
 | `scripts/floorplan_check.tcl` | Utilization after scan replacement, die aspect, macro set, orientation, positions and halos, pin sides, signal layers, top routing layer, scan flip-flops and chains |
-| `scripts/stage_report.tcl` | Worst setup slack and TNS of each pipeline stage at the slow corner, stages found by register prefix |
+| `scripts/stage_report.tcl` | Worst setup slack and TNS of each pipeline stage at the slow corner, stages found by register prefix; a routed database is extracted and timed as the sign-off command does |
+| `scripts/correlation.tcl` | Setup slack of the 100 worst endpoints at slow, global route against the extracted wires, and the resistance and capacitance of each net on the worst paths |
 | `scripts/region_density.tcl` | Standard-cell density of the west strip, both lane channels and the thirds of the logic column |
 | `scripts/register_fanout.tcl` | Loads of every register, counted through buffers and inverters, against the limit of 24 (the reset synchronizer is outside the rule) |
 | `scripts/clock_report.tcl` | Clock insertion delay and skew of flip-flops, buffer macros and table macros at the slow and fast corners, and utilization |
