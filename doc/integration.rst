@@ -37,7 +37,7 @@ Inside the block, Metal1 rails follow the rows and join the TopMetal1
 straps (4 um wide, 60 um pitch). Metal5 straps (1.8 um wide, 37.8 um pitch)
 run under them. Each SRAM has its own Metal5 straps (2 um wide, 30 um
 pitch) across its Metal4 supply pins. Sign-off measured a static drop of
-1.04 mV (0.09%) in run r05b.
+1.17 mV (0.097%) in run r06b.
 
 Clock
 -----
@@ -49,8 +49,8 @@ below, and your tree must balance the block's ``clk`` pin against it.
 ==============================  ===============  ===============
 Corner                          Insertion delay  Run
 ==============================  ===============  ===============
-Slow (1.08 V, 125 C)            2.73 ns          r05b
-Fast (1.32 V, -40 C)            1.21 ns          r05b
+Slow (1.08 V, 125 C)            2.335 ns         r06b
+Fast (1.32 V, -40 C)            1.042 ns         r06b
 ==============================  ===============  ===============
 
 Timing budgets

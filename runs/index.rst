@@ -141,8 +141,19 @@ the record that describes them.
      - --
      - --
      - ``r06_closure.rst``
+   * - r06b closure flow from a clean clone, ``make signoff``
+     - e823c26
+     - GDS, full sign-off run (SIGNOFF FAIL)
+     - -0.136
+     - -0.136
+     - +0.041
+     - 0
+     - DRC passes, LVS did not finish
+     - 39,304
+     - 1,159,577
+     - ``r06_closure.rst``
 
-Runs r03, r04 and r05b give sign-off's figures; r05a gives the flow's own figure after its first ECO round (setup and hold at the worst corner, with
+Runs r03, r04, r05b and r06b give sign-off's figures; r05a gives the flow's own figure after its first ECO round (setup and hold at the worst corner, with
 extracted parasitics). Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).

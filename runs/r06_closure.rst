@@ -74,7 +74,109 @@ Cutting the long-wire limit from 300 to 200 um made the tree later (mean
 on the trial's clock tree database, with 5,271 registers, 178 outputs and
 1,308 macro inputs proved equal.
 
-The SRAM pin buffers were first inserted at global route before the
-legalizer had run in the session, which stopped the route stage of run
-r06b on a floating-point exception in ``dpl::Opendp::pointOffMacro``. They
-are now inserted after a legalization.
+A trial of clone placement put clones whose input had far less slack
+than their output (``rd_layer_q``, 0.4 against 3.5 to 4 ns at placement)
+at the original instead of a tenth of the way to their loads. The
+legalizer then scattered the pile of 52 ``rd_layer_q[0]`` clones further
+from the original (median 483 um against 281 um), so the change was
+dropped.
+
+Run r06b
+--------
+
+A clean clone of ed22fd6 with every fix above, built from synthesis. Its
+route stage stopped three times, and each stop became a fix before the
+stage ran again on the same clock tree database:
+
+* Inserting the first SRAM pin buffer at global route stopped the stage on
+  a floating-point exception in ``dpl::Opendp::pointOffMacro``, because the
+  legalizer had not run in the session. The buffers are now inserted after
+  a legalization (3ffdcfe).
+* With three repair rounds at global route, the repair's own figures stayed
+  at -0.162, -0.250 and -0.250 ns setup and -0.027 ns hold, while the
+  incremental routes of the repaired nets took setup to -0.628 ns and
+  stopped the stage at its floor of -0.5 ns. A fresh global route of the
+  same database read -0.31 ns. The stage now repairs once and stops below
+  -1.0 ns (f94c228).
+* The ECO's late clocks (e823c26) were added while the route stage ran,
+  after reading the worst paths at global route: ``rd_layer_q`` and its
+  clones behind the SRAM read, with 3.5 to 4 ns of slack at their outputs.
+
+The stages from the clock tree on then ran with commit e823c26.
+
+==========================  ============  ===========  =========
+Stage (slow setup, fast     Setup (ns)    Hold (ns)    Cells
+hold)
+==========================  ============  ===========  =========
+Placement, ideal clocks     -0.314        --           34,194
+Clock tree                  +0.006        +0.031       37,628
+Global route, after repair  -0.221        -0.027       --
+Detailed route, extracted   -0.285        -0.106       39,082
+First ECO round             -0.136        +0.034       39,293
+Second ECO round            -0.136        +0.050       39,304
+==========================  ============  ===========  =========
+
+Placement and the clock tree stage time with placement estimates, global
+route with the calibrated layer values, and the rest with sign-off's
+parasitics. Global route read the design's worst slack within 0.07 ns of
+the extracted figure. The clock tree at slow spans 1.735 to 2.838 ns
+(mean 2.446 ns, 1% to 99% within 0.437 ns), and 0.715 to 1.206 ns at fast
+(mean 1.010 ns), with 345 clock-gate clones of the 22 gates. Placement had
+369 register clones (309 for fanout and 60 for slack) and eight chains of
+664 and 665 flip-flops. The first ECO round gave 48 registers a late clock,
+and no SRAM pin needed a buffer after routing, since the 23 input and 23
+output buffers placed at global route held every pin within its limits.
+
+After the second round one endpoint still missed setup::
+
+    u_buffer.rd_layer_q[2]_reg_clone4_clone1/D (sg13g2_sdfrbpq_1)    9.048    9.184   -0.136 (VIOLATED)
+
+That clone had 1.395 ns of slack at its output, under the 1.5 ns that a
+late clock then required, and sizing alone could not mend it.
+
+Sign-off of run r06b
+--------------------
+
+``make signoff`` gave SIGNOFF FAIL::
+
+    SIGNOFF FAIL chebba_pid (not signed off): 24 passed; failed: lvs, electrical, record; open: slack, clocks
+
+=====================  ==============================================  =======================
+Check                  r06b                                            r05b
+=====================  ==============================================  =======================
+Setup, slow, func      -0.1363 ns, 1 of 11,362 endpoints               -0.138 ns, 4 endpoints
+Hold, fast             +0.041 ns (func), +0.050 ns (scan shift)        +0.070 ns
+Port skew, func        0.712 ns slow, 0.511 typical (limit 0.5)        passed
+Port skew, scan shift  0.712 ns (limit 1.2)                            1.217 ns
+Clock-pin slew, typ    96.2 ps                                         141.8 ps
+SRAM pins              worst 0.320 ns edge, 53.0 fF load               0.854 ns, 68.8 fF
+Power, IR drop         91.34 mW, 1.17 mV (0.097%)                      87.07 mW, 1.04 mV
+DRC, routing, antenna  pass                                            pass
+LVS                    extractor crashed (magic exited with -11)       pass
+=====================  ==============================================  =======================
+
+The electrical check passed on every pin and failed only because the
+pending row of r05b's SRAM pins had nothing left to excuse, so the row was
+removed. ``record`` compared against r05b's figures (power 91.344 against
+87.073 mW, 29,488 timed endpoints against 27,935), and ``runs/signoff.csv``
+was then written from r06b by ``signoff run --record`` without DRC and
+LVS.
+
+The port skew miss is new. The 14 registers over the limit are the
+event-data pass-through registers ``evt1_data_q`` in the west strip, which
+sign-off times as port registers in mission mode. Their leaf buffer stands
+beside them, but its input comes from the tree across the macro column
+through three long-wire repeaters (``wire9866``, ``wire9865``, ``wire9864``
+from x = 550 to 237 um), which makes them 0.71 ns later than the mean of
+the port registers at slow. The tree now buffers every 200 um instead of
+every 100 um, which shortened the mean insertion delay from 2.73 to
+2.34 ns but no longer balances that branch. Mending it needs the clock tree
+stage and everything after it, which did not fit in this run.
+
+Between placement and the final database the cell count grew from 34,194
+to 39,304 (5,110, against 6,486 in r05b): 3,434 in the clock tree stage
+(tree buffers, the 345 gate clones, their enable buffers and hold repair),
+1,454 in the route stage (the 46 SRAM pin buffers, repair at global route
+and antenna diodes), 211 in the first ECO round and 11 in the second. The
+ECO's hold margin of 0.05 ns, down from 0.1 ns, cut its delay cells from
+1,077 in r05b's first round to 91.

@@ -10,24 +10,30 @@ through in two register stages. The block is hardened flat in IHP SG13G2 at
 133 MHz (7.5 ns) with one clock, full scan and clock gating, about 34,000
 placed standard cells and six SRAM macros.
 
-The block is **not signed off**. The RTL is frozen (see below). Run r05b
-(commit 15f05d5) built the committed flow from a clean clone to GDS and ran
-`make signoff`. The sign-off command's verdict is SIGNOFF OPEN: of the
-checks with something to judge, all pass except four,
-each listed with its figure in `signoff/pending`: setup at slow misses by
-0.138 ns on four endpoints of the `cl2` stage, two macro pins break their
-own Liberty limits (a 0.854 ns edge against 0.595 ns, and 68.8 fF against
-64 fF), port skew in scan shift is 1.217 ns against 1.2 ns, and
-`runs/signoff.csv` had no row (it was then written by `signoff run
---record` from the same database). DRC with the kit's deck, LVS, equivalence,
-gate-level simulation, power and IR pass, and hold is met at every corner.
-Two of the project's own scripts fail on r05b and are listed in
-`signoff/pending` too: the scan shift simulation, because the clones made
-after stitching are on no chain, and the register fanout check, where one
-clone has 26 loads against 24. Details are in
-[runs/r05_committed_flow.rst](runs/r05_committed_flow.rst).
+The block is **not signed off**. Run r06b (commit e823c26, a clean clone
+built from synthesis) took the committed flow to GDS and ran `make signoff`.
+The sign-off command's verdict is SIGNOFF FAIL, with every check that has
+something to judge passing except these:
 
-![Routed layout of run r05b](runs/img/r05b_6_final.png)
+- setup at slow misses by 0.136 ns on one endpoint, a clone of the read
+  register `rd_layer_q[2]` behind the SRAM read;
+- port skew in mission mode is 0.712 ns at slow and 0.511 ns at typical
+  against 0.5 ns, on 14 event-data pass-through registers in the west strip;
+- LVS did not run to its end, because the extractor crashed (see
+  `signoff/pending`);
+- the electrical check failed only on a stale pending row, removed since;
+- `record` compared against run r05b's figures, and `runs/signoff.csv` has
+  since been written from r06b by `signoff run --record`.
+
+The SRAM pins now meet their own limits, hold is met at every corner
+(worst +0.041 ns at fast), port skew in scan shift passes (0.712 ns against
+1.2 ns), and DRC with the kit's deck, routing, antennas, equivalence,
+gate-level simulation, power and IR pass. Each miss is listed with its
+figure and cause in `signoff/pending`. Details are in
+[runs/r06_closure.rst](runs/r06_closure.rst), and the stage report of the
+final database in [runs/r06_stages.rst](runs/r06_stages.rst).
+
+![Routed layout of run r06b](runs/img/r06b_6_final.png)
 
 ## RTL freeze
 
@@ -45,19 +51,19 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup -0.138 ns (4 endpoints, cl2 stage, TNS -0.345 ns); hold met at every corner, worst +0.070 ns at fast | r05b, 15f05d5 |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func passes; scan shift 1.217 ns; slew 141.8 ps | r05b, 15f05d5 |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup -0.136 ns (1 of 11,362 endpoints, a clone of `rd_layer_q[2]` behind the SRAM read); hold met at every corner, worst +0.041 ns at fast | r06b, e823c26 |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.712 ns at slow and 0.511 ns at typical (14 pass-through registers); scan shift 0.712 ns; slew 96.2 ps; mean insertion 2.335 ns at slow | r06b, e823c26 |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 33,704 at placement; 40,190 after the tree, cloning and repair, 61.1% utilization | r02d, 2d4b601; r05b, 15f05d5 |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 618 to 619; shift simulation passes on the placed netlist, and fails on the final one because the 286 clones are on no chain | r02d, 2d4b601; r05b, 15f05d5 |
-| Register fanout after routing | at most 24 loads | 61 registers over 24 before cloning; after it one clone (`rd_step_q_reg_clone4`) has 26 | r05b, 15f05d5 |
-| Power, static IR drop | 3% per rail | 87.07 mW on the workload at typical; 0.087% (1.04 mV) | r05b, 15f05d5 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck and LVS pass | r05b, 15f05d5 |
-| Electrical | Liberty's and the SDC's limits | no standard-cell pin over; two macro pins over their own limits (0.854 ns edge against 0.595 ns, 68.8 fF against 64 fF) | r05b, 15f05d5 |
+| Placed cells | about 31,000 | 34,194 at placement with the register clones; 39,304 after the tree, gate clones and repair, 60.6% utilization | r06b, e823c26 |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 664 to 665, every register clone on a chain; the shift simulation passes on the final netlist | r06b, e823c26 |
+| Register fanout after routing | at most 24 loads | 10 registers over, all driving clock-gate enables that the clock tree stage cloned after the registers were cloned (`rd_valid_q` 46 at most); every register clone within 24 | r06b, e823c26 |
+| Power, static IR drop | 3% per rail | 91.34 mW on the workload at typical (clock 34.09 mW); 0.097% (1.17 mV) | r06b, e823c26 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, the kit's DRC deck passes; LVS did not finish (extractor crash) | r06b, e823c26 |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.320 ns against 0.595 ns, worst SRAM output load 53.0 fF against 64 fF | r06b, e823c26 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
