@@ -60,14 +60,14 @@ The block is timed with the budgets below, counted from the mean arrival of
 ``clk`` at the registers. Keep your side of each interface within what is
 left of the 7.5 ns period.
 
-==============  ==============  =============  ===================================
-Interface       Input delay     Output delay   Load and driver
-==============  ==============  =============  ===================================
-``trk_in_*``    3.0 ns          3.0 ns         20 fF, driven by ``sg13g2_buf_4``
-``res_*``       --              3.75 ns        50 fF
-``evt_*``       3.4 ns          3.4 ns         20 fF, driven by ``sg13g2_buf_4``
-``scan_*``      10 ns at 40 ns  10 ns at 40 ns  20 fF, scan shift only
-==============  ==============  =============  ===================================
+==============  ==============  ===============  ===================================
+Interface       Input delay     Output delay     Load and driver
+==============  ==============  ===============  ===================================
+``trk_in_*``    3.0 ns          3.0 ns           20 fF, driven by ``sg13g2_buf_4``
+``res_*``       --              3.75 ns          50 fF
+``evt_*``       3.4 ns          3.4 ns           20 fF, driven by ``sg13g2_buf_4``
+``scan_*``      10 ns at 40 ns  10 ns at 40 ns   20 fF, scan shift only
+==============  ==============  ===============  ===================================
 
 The worst slack that sign-off found at each interface in run r05b is
 given below, for setup at the slow corner and hold at the fast corner.

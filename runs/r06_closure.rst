@@ -152,7 +152,10 @@ Clock-pin slew, typ    96.2 ps                                         141.8 ps
 SRAM pins              worst 0.320 ns edge, 53.0 fF load               0.854 ns, 68.8 fF
 Power, IR drop         91.34 mW, 1.17 mV (0.097%)                      87.07 mW, 1.04 mV
 DRC, routing, antenna  pass                                            pass
-LVS                    extractor crashed (magic exited with -11)       pass
+LVS                    extractor crashed (magic exited with -11);      pass
+                       passed when run again alone
+Own scripts            all pass but register fanout                    scan shift simulation
+                                                                       and register fanout fail
 =====================  ==============================================  =======================
 
 The electrical check passed on every pin and failed only because the
@@ -161,6 +164,19 @@ removed. ``record`` compared against r05b's figures (power 91.344 against
 87.073 mW, 29,488 timed endpoints against 27,935), and ``runs/signoff.csv``
 was then written from r06b by ``signoff run --record`` without DRC and
 LVS.
+
+LVS stopped when magic, its layout extractor, exited with -11 (its last
+line was "Switching to BOX tool."). ``signoff run --only lvs`` on the same
+GDS then passed all 11 items, so the crash did not come from the layout.
+
+The project's scripts in ``make signoff`` passed except the register
+fanout check, which found 10 registers over 24 loads, each driving clock
+gate enables (``u_buffer.rd_valid_q`` 46, ``u_config.cfg_gain_load_q[*]``
+30 to 40, ``u_gain_array.gs_valid_q`` 37, ``m1_valid_q`` 29,
+``m2_valid_q`` 26). The clock tree stage clones the gates after the place
+stage has cloned the registers, so these enables gained their loads too
+late to be split. Every register clone stays within 24, including the one
+that had 26 in r05b. Gate cloning must move ahead of register cloning.
 
 The port skew miss is new. The 14 registers over the limit are the
 event-data pass-through registers ``evt1_data_q`` in the west strip, which

@@ -19,8 +19,8 @@ something to judge passing except these:
   register `rd_layer_q[2]` behind the SRAM read;
 - port skew in mission mode is 0.712 ns at slow and 0.511 ns at typical
   against 0.5 ns, on 14 event-data pass-through registers in the west strip;
-- LVS did not run to its end, because the extractor crashed (see
-  `signoff/pending`);
+- LVS stopped when its layout extractor crashed; run again alone on the
+  same GDS (`signoff run --only lvs`), it passed;
 - the electrical check failed only on a stale pending row, removed since;
 - `record` compared against run r05b's figures, and `runs/signoff.csv` has
   since been written from r06b by `signoff run --record`.
@@ -28,7 +28,11 @@ something to judge passing except these:
 The SRAM pins now meet their own limits, hold is met at every corner
 (worst +0.041 ns at fast), port skew in scan shift passes (0.712 ns against
 1.2 ns), and DRC with the kit's deck, routing, antennas, equivalence,
-gate-level simulation, power and IR pass. Each miss is listed with its
+gate-level simulation, power and IR pass. Of the project's own scripts,
+the scan shift simulation, X check, stage report, clock report, floorplan
+check, region density, hand-off views and the check tests pass, and the
+register fanout check fails (10 registers that drive clock-gate enables).
+Each miss is listed with its
 figure and cause in `signoff/pending`. Details are in
 [runs/r06_closure.rst](runs/r06_closure.rst), and the stage report of the
 final database in [runs/r06_stages.rst](runs/r06_stages.rst).
@@ -62,7 +66,7 @@ review or a failing test, named in its commit message.
 | Scan | eight chains, balanced within one flip-flop | 8 chains of 664 to 665, every register clone on a chain; the shift simulation passes on the final netlist | r06b, e823c26 |
 | Register fanout after routing | at most 24 loads | 10 registers over, all driving clock-gate enables that the clock tree stage cloned after the registers were cloned (`rd_valid_q` 46 at most); every register clone within 24 | r06b, e823c26 |
 | Power, static IR drop | 3% per rail | 91.34 mW on the workload at typical (clock 34.09 mW); 0.097% (1.17 mV) | r06b, e823c26 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, the kit's DRC deck passes; LVS did not finish (extractor crash) | r06b, e823c26 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, the kit's DRC deck passes; LVS passes when run again alone, after the extractor crashed in the full run | r06b, e823c26 |
 | Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.320 ns against 0.595 ns, worst SRAM output load 53.0 fF against 64 fF | r06b, e823c26 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
 
