@@ -100,15 +100,15 @@ The stages after placement were then run from the stitched placement
 clones in 2 rounds, and the register fanout script passes on the final
 database (no register over 24 loads).
 
-==========  =====  ==============  ==============
-Mode        Corner Setup (ns)      Hold (ns)
-==========  =====  ==============  ==============
-func        slow   -0.147          +0.044
-func        typ    +2.28           -0.038
-func        fast   +2.98           -0.083
-scan_shift  slow   +25.8           +0.052
-scan_shift  fast   +28.1           -0.083
-==========  =====  ==============  ==============
+==========  ======  ==============  ==============
+Mode        Corner  Setup (ns)      Hold (ns)
+==========  ======  ==============  ==============
+func        slow    -0.147          +0.044
+func        typ     +2.28           -0.038
+func        fast    +2.98           -0.083
+scan_shift  slow    +25.8           +0.052
+scan_shift  fast    +28.1           -0.083
+==========  ======  ==============  ==============
 
 Routing has 0 router markers and 0 antenna violations, 3,075,821 um of
 wire, 40,305 standard cells without fill and 61.2% utilization. Power on

@@ -127,16 +127,16 @@ and listed in ``signoff/pending``; lock, frozen, rebuilt, levels and faults
 had nothing to judge in the clone (lock compares with the locked limits,
 which CI checks). Setup and hold by mode and corner:
 
-==========  =====  ==============  ==============
-Mode        Corner Setup (ns)      Hold (ns)
-==========  =====  ==============  ==============
-func        slow   -0.138          +0.239
-func        typ    +2.420          +0.136
-func        fast   +3.039          +0.070
-scan_shift  slow   +25.738         +0.239
-scan_shift  typ    +27.202         +0.163
-scan_shift  fast   +28.038         +0.076
-==========  =====  ==============  ==============
+==========  ======  ==============  ==============
+Mode        Corner  Setup (ns)      Hold (ns)
+==========  ======  ==============  ==============
+func        slow    -0.138          +0.239
+func        typ     +2.420          +0.136
+func        fast    +3.039          +0.070
+scan_shift  slow    +25.738         +0.239
+scan_shift  typ     +27.202         +0.163
+scan_shift  fast    +28.038         +0.076
+==========  ======  ==============  ==============
 
 The project's own scripts in the same ``make signoff``:
 
