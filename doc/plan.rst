@@ -175,9 +175,11 @@ fanout rule.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built in the clock tree stage on the placed database. Before it
-is built, each clock gate whose registers spread over more than 200 um in x
-or y is cloned by location. Its registers are halved along the wider side
+The tree is built in the clock tree stage on the placed database. In the
+place stage, after global placement and ahead of register cloning, each
+clock gate whose registers spread over more than 200 um in x or y is
+cloned by location, so that the registers that drive the enables see every
+gate clone as a load when they are cloned themselves. Its registers are halved along the wider side
 of their box until each group fits within 200 um, and a group of 8
 registers or fewer is not split further. The original keeps the group
 nearest to it, and each other group gets a clone named
@@ -185,7 +187,7 @@ nearest to it, and each other group gets a clone named
 gate and clone is placed at the centre of its group, so its tree stays
 below the 300 um at which the long-wire repair adds repeaters. The enable
 nets are then buffered again and the clones legalized. The stage lists the
-clones in ``reports/4_gate_clones.csv``.
+clones in ``reports/3_gate_clones.csv``.
 
 The ``clk`` pin has no port buffer, so the tree builder's root buffer is
 the first cell on the clock. From it the builder makes one tree for the six
@@ -350,8 +352,8 @@ Stage              Target                Work
 =================  ====================  ==========================================================================================
 ``1_synth``        ``make synth``        ORFS synthesis, register names restored
 ``2_floorplan``    ``make floorplan``    One tie cell per tied pin, synthesis buffers removed, scan replacement, core and die, tracks, macros, pins, keep-out rings, pin bands, pass-through registers, power grid
-``3_place``        ``make place``        Port buffers, global placement, shared tie cells, read registers at the macro pins, register cloning, scan chains, electrical and setup repair
-``4_cts``          ``make cts``          Clock gate clones, clock tree, macro clocks, long-wire repair, leaf driver upsizing, setup and hold repair
+``3_place``        ``make place``        Port buffers, global placement, shared tie cells, read registers at the macro pins, clock gate and register cloning, scan chains, electrical and setup repair
+``4_cts``          ``make cts``          Clock tree, macro clocks, long-wire repair, leaf driver upsizing, setup and hold repair
 ``5_route``        ``make route``        Global route, macro pin buffers, repair at global route, antenna repair, detailed route, extraction
 ``5_eco``          ``make eco``          First repair round on the extracted wires, routing only the nets that it changed
 ``5_eco2``         ``make eco``          Second round, on the first round's wires

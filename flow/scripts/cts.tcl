@@ -15,9 +15,6 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $flow_dir/reports
 file mkdir $reports
 
-# clock gate cloning
-source [file join [file dirname [info script]] gate_clone.tcl]
-
 # clock tree
 # Liberty allows a fanout of 8 on every net, the clock included, so the
 # leaf clusters hold at most 8 sinks. Three quarters of the registers sit

@@ -7,6 +7,7 @@ set flow_dir $::env(FLOW_DIR)
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set gate_master_name sg13g2_slgcp_1
 set sdc_file [file normalize [file dirname [info script]]/../../constraints/chebba_pid_flow.sdc]
 
 # physical views
@@ -63,6 +64,42 @@ proc centroid {loads {index 2}} {
     set y [expr {$y + [lindex $load $index+1]}]
   }
   return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
+}
+
+# Return the worst setup and hold slack at the enable pins of every clock
+# gate, and the gates whose enable is not timed.
+proc gating_slack {} {
+  set setup 1e9
+  set hold 1e9
+  set untimed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::gate_master_name} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/GATE"]
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if {$late eq "" || $late eq "INF" || $early eq "" || $early eq "INF"} {
+      lappend untimed [$inst getName]
+      continue
+    }
+    set setup [expr {min($setup, $late)}]
+    set hold [expr {min($hold, $early)}]
+  }
+  return [list $setup $hold $untimed]
+}
+
+# Stop if an enable of a clock gate is untimed or misses hold, and report
+# the worst setup and hold slack of the gating check.
+proc check_gating {} {
+  lassign [gating_slack] setup hold untimed
+  if {[llength $untimed]} {
+    error "gating check: [llength $untimed] clock gates have an untimed enable, among them:\n[join [lrange $untimed 0 9] \n]"
+  }
+  puts [format "Gating check: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+  if {$hold < 0} {
+    error [format "gating check: hold missed by %.3f ns" [expr {-$hold}]]
+  }
 }
 
 # Read the constraints and stop at any STA warning raised while reading them,

@@ -103,8 +103,8 @@ script passes.
 | --- | --- |
 | `make synth` | ORFS synthesis to `build/flow/1_synth.v` |
 | `make floorplan` | Floorplan, scan replacement and power grid, `build/flow/2_floorplan.odb` |
-| `make place` | Placement, register cloning, scan stitching, repair and the stage and density reports, `build/flow/3_place.odb` |
-| `make cts`, `make route`, `make eco`, `make final` | Clock tree with clock-gate cloning, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
+| `make place` | Placement, clock-gate and register cloning, scan stitching, repair and the stage and density reports, `build/flow/3_place.odb` |
+| `make cts`, `make route`, `make eco`, `make final` | Clock tree, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
 | `make clone-table` | `runs/clones.csv` from the run's register and clock-gate clone reports |
 | `make handoff` | Hand-off views in `build/handoff/` |
 | `make signoff` | The sign-off command and the own scripts on the final database |
