@@ -196,3 +196,33 @@ to 39,304 (5,110, against 6,486 in r05b): 3,434 in the clock tree stage
 and antenna diodes), 211 in the first ECO round and 11 in the second. The
 ECO's hold margin of 0.05 ns, down from 0.1 ns, cut its delay cells from
 1,077 in r05b's first round to 91.
+
+Clock of the west strip
+-----------------------
+
+The late leaf of the ``evt1_data_q`` registers was traced on r06b's
+clock tree database. The net from ``clkbuf_6_3__f_clk_regs`` at (599,
+703) um to ``wire9866`` at (550, 408) um crosses the SRAM column, so the
+router took it round the east end of the macros: 0.298 pF and 0.497 ns
+once routed, against 0.023 pF and 0.143 ns estimated at the clock tree
+stage, where that branch looked balanced (+0.33 ns above the port mean).
+A trial of the clock tree stage, not committed, hung the two west-strip
+leaves on taps fed down the strip, clear of the SRAMs. On r06b's own
+clock tree database this took the port registers' worst arrival from
++0.349 to +0.241 ns above their mean, but on a fresh tree the latest port
+registers became ``u_ingress.in_beat0_q`` behind repair buffers that found
+no tap (+0.366 ns), and the spread of all registers grew. The long-wire
+repair places its repeaters on a straight line through the macros, which
+no estimate before routing sees. Repeaters placed along a route round the
+SRAMs are the next attempt.
+
+Gate cloning ahead of register cloning
+--------------------------------------
+
+Commit bbae4a9 moves clock-gate cloning into the place stage, ahead of
+register cloning, for the register fanout miss. On r06b's floorplan the
+place stage then made 341 gate clones and 356 register clones in three
+rounds, with at most 24 loads on any register after stitching, and the
+clock tree stage ended at +0.003 ns setup and +0.030 ns hold with the
+gating check met (+0.174 ns setup, +0.309 ns hold). No run has routed it
+yet.
