@@ -152,8 +152,19 @@ the record that describes them.
      - 39,304
      - 1,159,577
      - ``r06_closure.rst``
+   * - r06c late clocks down to 1 ns, r06b's stages through route
+     - 883e379
+     - GDS, full sign-off run (SIGNOFF FAIL)
+     - +0.110
+     - 0.000
+     - +0.040
+     - 0
+     - DRC passes, LVS see record
+     - 39,321
+     - --
+     - ``r06_closure.rst``
 
-Runs r03, r04, r05b and r06b give sign-off's figures; r05a gives the flow's own figure after its first ECO round (setup and hold at the worst corner, with
+Runs r03, r04, r05b, r06b and r06c give sign-off's figures; r05a gives the flow's own figure after its first ECO round (setup and hold at the worst corner, with
 extracted parasitics). Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).

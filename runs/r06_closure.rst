@@ -197,6 +197,42 @@ and antenna diodes), 211 in the first ECO round and 11 in the second. The
 ECO's hold margin of 0.05 ns, down from 0.1 ns, cut its delay cells from
 1,077 in r05b's first round to 91.
 
+Run r06c
+--------
+
+Commit 883e379 lowers the output slack that a late clock needs from 1.5
+to 1 ns, because r06b's one failing clone had 1.395 ns at its output. Its
+place, clock tree and route stages are r06b's: a clone of 883e379 was
+seeded with r06b's databases through ``5_route.odb`` and their stamps,
+whose input sums match, and ``make signoff`` then ran the two ECO rounds,
+fill, GDS and sign-off at 8 threads.
+
+==========================  ============  ===========  =========
+Stage (slow setup, fast     Setup (ns)    Hold (ns)    Cells
+hold)
+==========================  ============  ===========  =========
+Detailed route (r06b's)     -0.285        -0.106       39,082
+First ECO round             +0.105        +0.023       --
+Second ECO round            +0.110        +0.031       39,321
+Sign-off                    +0.1097       +0.040       39,321
+==========================  ============  ===========  =========
+
+The first round gave 49 registers a late clock, the 48 of r06b and the
+failing clone. Sign-off gave SIGNOFF FAIL::
+
+    SIGNOFF FAIL chebba_pid (not signed off): 24 passed; failed: lvs, slack, electrical, record; open: clocks
+
+Setup and the electrical limits pass, and their checks failed only on the
+pending rows of r05b's misses, which had nothing left to excuse and were
+removed. Port skew in mission mode is 0.715 ns at slow and 0.513 ns at
+typical, on the same 14 west-strip registers as r06b, since the clock
+tree is r06b's. LVS stopped again on the extractor's crash (magic exited
+with -11); ``signoff run --only lvs`` on r06c's GDS alone then passed all 11 items.
+``record`` compared with r05b's figures, and ``runs/signoff.csv`` was then
+written from r06c by ``signoff run --record`` without DRC and LVS. Of the
+project's scripts, only the register fanout check fails, on the same 10
+enable registers as r06b. Power is 91.37 mW and the IR drop 1.17 mV.
+
 Clock of the west strip
 -----------------------
 

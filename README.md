@@ -10,34 +10,38 @@ through in two register stages. The block is hardened flat in IHP SG13G2 at
 133 MHz (7.5 ns) with one clock, full scan and clock gating, about 34,000
 placed standard cells and six SRAM macros.
 
-The block is **not signed off**. Run r06b (commit e823c26, a clean clone
-built from synthesis) took the committed flow to GDS and ran `make signoff`.
-The sign-off command's verdict is SIGNOFF FAIL, with every check that has
-something to judge passing except these:
+The block is **not signed off**. The best routed database is run r06c
+(commit 883e379): its place, clock tree and route stages are run r06b's
+(a clean clone built from synthesis; the stages' inputs are identical),
+and its two ECO rounds, fill, GDS and `make signoff` ran with 883e379. The
+sign-off command's verdict is SIGNOFF FAIL. Setup is met (+0.110 ns at
+slow), hold is met at every corner (worst +0.040 ns at fast), every SRAM
+pin meets its own limits, port skew in scan shift passes, and DRC with the
+kit's deck, routing, antennas, equivalence, gate-level simulation, power
+and IR pass. What is left:
 
-- setup at slow misses by 0.136 ns on one endpoint, a clone of the read
-  register `rd_layer_q[2]` behind the SRAM read;
-- port skew in mission mode is 0.712 ns at slow and 0.511 ns at typical
-  against 0.5 ns, on 14 event-data pass-through registers in the west strip;
-- LVS stopped when its layout extractor crashed; run again alone on the
-  same GDS (`signoff run --only lvs`), it passed;
-- the electrical check failed only on a stale pending row, removed since;
-- `record` compared against run r05b's figures, and `runs/signoff.csv` has
-  since been written from r06b by `signoff run --record`.
+- port skew in mission mode is 0.715 ns at slow and 0.513 ns at typical
+  against 0.5 ns, on 14 event-data pass-through registers in the west
+  strip, whose clock net crosses the SRAM column;
+- LVS stopped in both full runs when its layout extractor crashed, and
+  passed when run alone on the same GDS (`signoff run --only lvs`), which
+  `signoff/pending` lists as a tool item;
+- the slack and electrical checks failed only on pending rows that had
+  nothing left to excuse, removed since, and `record` compared against
+  run r05b's figures; `runs/signoff.csv` has since been written from r06c
+  by `signoff run --record`;
+- of the project's own scripts, the register fanout check fails on 10
+  registers that drive clock-gate enables; the scan shift simulation, X
+  check, stage report, clock report, floorplan check, region density and
+  hand-off views pass.
 
-The SRAM pins now meet their own limits, hold is met at every corner
-(worst +0.041 ns at fast), port skew in scan shift passes (0.712 ns against
-1.2 ns), and DRC with the kit's deck, routing, antennas, equivalence,
-gate-level simulation, power and IR pass. Of the project's own scripts,
-the scan shift simulation, X check, stage report, clock report, floorplan
-check, region density, hand-off views and the check tests pass, and the
-register fanout check fails (10 registers that drive clock-gate enables).
-Each miss is listed with its
-figure and cause in `signoff/pending`. Details are in
-[runs/r06_closure.rst](runs/r06_closure.rst), and the stage report of the
-final database in [runs/r06_stages.rst](runs/r06_stages.rst).
+Each open item is listed with its figure and cause in `signoff/pending`.
+The register fanout fix (clock gates cloned ahead of the registers) is
+committed after r06c and has been run only to the clock tree stage.
+Details are in [runs/r06_closure.rst](runs/r06_closure.rst), and the stage
+report of the final database in [runs/r06_stages.rst](runs/r06_stages.rst).
 
-![Routed layout of run r06b](runs/img/r06b_6_final.png)
+![Routed layout of run r06c](runs/img/r06c_6_final.png)
 
 ## RTL freeze
 
@@ -55,19 +59,19 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup -0.136 ns (1 of 11,362 endpoints, a clone of `rd_layer_q[2]` behind the SRAM read); hold met at every corner, worst +0.041 ns at fast | r06b, e823c26 |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.712 ns at slow and 0.511 ns at typical (14 pass-through registers); scan shift 0.712 ns; slew 96.2 ps; mean insertion 2.335 ns at slow | r06b, e823c26 |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.110 ns; hold met at every corner, worst +0.040 ns at fast | r06c, 883e379 |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.715 ns at slow and 0.513 ns at typical (14 pass-through registers); scan shift 0.715 ns; slew 95.9 ps; mean insertion 2.337 ns at slow | r06c, 883e379 |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 34,194 at placement with the register clones; 39,304 after the tree, gate clones and repair, 60.6% utilization | r06b, e823c26 |
+| Placed cells | about 31,000 | 34,194 at placement with the register clones; 39,321 after the tree, gate clones and repair, 60.6% utilization | r06b, e823c26; r06c, 883e379 |
 | Scan | eight chains, balanced within one flip-flop | 8 chains of 664 to 665, every register clone on a chain; the shift simulation passes on the final netlist | r06b, e823c26 |
-| Register fanout after routing | at most 24 loads | 10 registers over, all driving clock-gate enables that the clock tree stage cloned after the registers were cloned (`rd_valid_q` 46 at most); every register clone within 24 | r06b, e823c26 |
-| Power, static IR drop | 3% per rail | 91.34 mW on the workload at typical (clock 34.09 mW); 0.097% (1.17 mV) | r06b, e823c26 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, the kit's DRC deck passes; LVS passes when run again alone, after the extractor crashed in the full run | r06b, e823c26 |
-| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.320 ns against 0.595 ns, worst SRAM output load 53.0 fF against 64 fF | r06b, e823c26 |
+| Register fanout after routing | at most 24 loads | 10 registers over, all driving clock-gate enables that the clock tree stage cloned after the registers were cloned (`rd_valid_q` 46 at most); every register clone within 24 | r06b, e823c26; r06c, 883e379 |
+| Power, static IR drop | 3% per rail | 91.37 mW on the workload at typical (clock 34.11 mW); 0.097% (1.17 mV) | r06c, 883e379 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, the kit's DRC deck passes; LVS passes when run alone, after its extractor crashed in the full run | r06b, e823c26; r06c, 883e379 |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.320 ns against 0.595 ns, worst SRAM output load 53.0 fF against 64 fF | r06c, 883e379 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
