@@ -189,13 +189,17 @@ clone-table: $(FLOW_DIR)/6_final.odb
 	  grep -hv -e '^#' -e '^original,' $(FLOW_DIR)/reports/3_clones.csv $(FLOW_DIR)/reports/3_gate_clones.csv; } > runs/clones.csv
 
 # own checks on the final database
-.PHONY: xcheck fanout-report clock-report
+.PHONY: xcheck fanout-report clock-report interface-report
 xcheck: $(FLOW_DIR)/6_final.odb
 	CHEBBA_XCHECK_WORK=$(FLOW_DIR)/xcheck scripts/xcheck_sim.sh $(FLOW_DIR)/6_final.v 2>&1 | tee $(FLOW_DIR)/logs/6_final_xcheck.log
 
 fanout-report: $(FLOW_DIR)/6_final.odb
 	CHEBBA_ODB=$< CHEBBA_FANOUT_REPORT=$(FLOW_DIR)/reports/6_final_fanout.rpt \
 		$(OPENROAD) scripts/register_fanout.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_fanout.log
+
+interface-report: $(FLOW_DIR)/6_final.odb
+	CHEBBA_ODB=$< CHEBBA_INTERFACE_REPORT=$(FLOW_DIR)/reports/6_final_interfaces.rpt \
+		$(OPENROAD) scripts/interface_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_interfaces.log
 
 clock-report: $(FLOW_DIR)/6_final.odb
 	CHEBBA_ODB=$< CHEBBA_CLOCK_REPORT=$(FLOW_DIR)/reports/6_final_clock.rpt CHEBBA_THREADS=$(THREADS) \
@@ -220,6 +224,8 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	step handoff make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) handoff; \
 	step stage_report env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_STAGE_REPORT=$(FLOW_DIR)/reports/6_final_stages.rpt \
 	  $(OPENROAD) scripts/stage_report.tcl; \
+	step interface_report env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_INTERFACE_REPORT=$(FLOW_DIR)/reports/6_final_interfaces.rpt \
+	  $(OPENROAD) scripts/interface_report.tcl; \
 	step scan_shift scripts/scan_shift_sim.sh $(FLOW_DIR)/6_final.v; \
 	step xcheck env CHEBBA_XCHECK_WORK=$(FLOW_DIR)/xcheck scripts/xcheck_sim.sh $(FLOW_DIR)/6_final.v; \
 	step register_fanout env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_FANOUT_REPORT=$(FLOW_DIR)/reports/6_final_fanout.rpt \

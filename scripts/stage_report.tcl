@@ -57,39 +57,6 @@ proc read_constraints {tree_built} {
   }
 }
 
-# Stop unless the parasitics cover every driven net
-# The clock tree's dummy loads drive no net, so outputs without a net or
-# without a load are passed over.
-proc check_annotation {} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text]
-      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    cannot_run "no parasitic annotation summary:\n$text"
-  }
-  set block [ord::get_db_block]
-  set missing [list]
-  set section [lindex [regexp -inline {Found \d+ unannotated drivers\.\n((?: \S+\n)*)} $text] 1]
-  foreach pin_name $section {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 $split-1]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin_name $split+1 end]]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-          continue
-        }
-      }
-    }
-    lappend missing $pin_name
-  }
-  if {[llength $missing] > 0 || $partial > 0} {
-    cannot_run "[llength $missing] driven nets without parasitics and $partial partly without, among them [lrange $missing 0 4]"
-  }
-}
-
 # Find out how far the layout has come
 set routed 0
 set guided 0

@@ -198,6 +198,21 @@ else
   echo "NOT RUN  routed stage report cases: they need the final database (CHEBBA_CHECK_STAGES=all)"
 fi
 
+# interface report on the routed database
+# The garbled SPEF of the stage report cases must stop it too, and so must a
+# SPEF whose capacitance is already scaled for a corner.
+if [ "$stages" = all ]; then
+  check interfaces_routed pass "PASS: every interface timed" interface_report CHEBBA_ODB="$routed_odb"
+  check_bad interfaces_garbled_spef interfaces_routed "^evt_in +input" "cannot run: SPEF: " interface_report \
+    CHEBBA_ODB="$routed_odb" CHEBBA_SPEF="$work/garbled.spef"
+  sed '0,/^\*C_UNIT 1 PF$/s//*C_UNIT 1.12 PF/' "${routed_odb%.odb}.spef" > "$work/scaled.spef"
+  check_bad interfaces_scaled_spef interfaces_routed "^evt_in +input" "cannot run: .* is not a nominal SPEF" \
+    interface_report CHEBBA_ODB="$routed_odb" CHEBBA_SPEF="$work/scaled.spef"
+  check interfaces_unrouted fail "cannot run: .*spef does not exist" interface_report CHEBBA_ODB="$good_odb"
+else
+  echo "NOT RUN  routed interface report cases: they need the final database (CHEBBA_CHECK_STAGES=all)"
+fi
+
 # reset X check
 check_shell xcheck_good pass "^xcheck: PASS" xcheck_sim.sh "$good_odb"
 if ! grep -q "^PASS  netlist" "$work/xcheck_good.log"; then
