@@ -5,7 +5,7 @@
 # stands at the centre of its group, about 200 um from its farthest
 # register, so its own tree stays below the 300 um at which the long-wire
 # repair adds repeaters. Groups of 8 registers or fewer, one leaf cluster
-# of the tree, are not split further.
+# of the tree, are not split further, unless an SRAM lies between them.
 set gate_span 200.0
 set gate_group_floor 8
 set gate_clone_file $flow_dir/reports/3_gate_clones.csv
@@ -19,8 +19,49 @@ proc load_box {loads} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] {expr {double($value) / $dbu}}]
 }
 
+# The SRAMs block Metal1 to Metal4, so no clock wire crosses one upright
+# (Metal5 runs across). A group with registers straight above and straight
+# below one SRAM would have its gate's tree routed round the SRAM's end:
+# in run r06b such a net came out 0.497 ns against an estimate of 0.143 ns.
+# Such a group is first cut at the SRAM's middle, whatever its size. In a
+# trial on run r07a's floorplan this left no gated tree net across an SRAM
+# and took the latest register on a port path, about the mean clock arrival
+# at slow with the 5% late derate, from +0.495 to +0.263 ns at placement
+# and from +0.436 to +0.403 ns at global route; the 15 tree nets still
+# across an SRAM are the ungated tree's.
+set gate_walls [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+}]
+
+# Return a group of loads cut in two at the middle of the first SRAM that
+# has loads straight above and straight below it, or an empty list.
+proc wall_split {loads} {
+  foreach box $::gate_walls {
+    set above 0
+    set below 0
+    foreach load $loads {
+      lassign $load iterm x y
+      if {$x > [$box xMin] && $x < [$box xMax]} {
+        incr above [expr {$y >= [$box yMax]}]
+        incr below [expr {$y <= [$box yMin]}]
+      }
+    }
+    if {$above && $below} {
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      set upper [lmap load $loads {expr {[lindex $load 2] >= $middle ? $load : [continue]}}]
+      set lower [lmap load $loads {expr {[lindex $load 2] < $middle ? $load : [continue]}}]
+      return [list $upper $lower]
+    }
+  }
+  return {}
+}
+
 # Halve a group of loads along its wider side until every group fits.
 proc bisect_loads {loads span floor} {
+  set halves [wall_split $loads]
+  if {[llength $halves] == 2} {
+    return [concat [bisect_loads [lindex $halves 0] $span $floor] [bisect_loads [lindex $halves 1] $span $floor]]
+  }
   lassign [load_box $loads] x_min y_min x_max y_max
   set width [expr {$x_max - $x_min}]
   set height [expr {$y_max - $y_min}]
