@@ -83,19 +83,47 @@ puts "Clock edges: [dict size $slow_sinks] nets buffered beside their registers"
 # late clocks
 # A register that misses setup at its input while its output has 1 ns of
 # slack or more takes its clock through a chain of buffers of its own, so
-# that it captures later. In run r06b a limit of 1.5 ns left one clone
-# (rd_layer_q[2], 1.395 ns at its output) 0.136 ns short at its input. The registers behind the SRAM read (rd_layer_q and its
-# clones in run r06b) have 3.5 to 4 ns of slack ahead of them and none
-# behind. The chain adds about 0.3 ns at slow, well inside the 1.2 ns that
-# scan shift allows about the mean arrival, and hold repair follows. A
-# register gets one chain at most. On the routed database of run r05b this
+# that it captures later. The registers behind the SRAM read (rd_layer_q
+# and its clones) have 3.5 to 4 ns of slack ahead of them and none behind.
+# On the routed database of run r05b a chain of three (about 0.3 ns at slow)
 # moved 113 registers and took setup from -1.259 to -0.962 ns (TNS -37.9
-# to -16.7 ns) before any sizing.
-set late_chain {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+# to -16.7 ns) before any sizing. In run r07a routing left the read
+# registers at -0.401 ns, more than three buffers give, because the clock
+# of u_bank0_high came through a tree net routed round the middle SRAM
+# pair. So a chain now has one sg13g2_buf_2 stage (taken as 0.1 ns at
+# slow) for every 0.1 ns that the register lacks against a margin of
+# 0.1 ns, three at least, and leaves at least 0.7 ns of slack at the
+# register's output. Registers on a leaf net share one chain, as long as
+# the longest need and the shortest room allow. A register gets one chain
+# at most.
+# Registers on port paths get none: in mission mode sign-off holds them
+# within 0.5 ns of the mean clock arrival, and a chain would spend that.
+# Scan shift allows 1.2 ns, and hold repair follows.
+set late_step 0.1
+set late_margin 0.1
+set late_output_floor 0.7
 set late_sinks [dict create]
-set late_ends [lmap path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 0.1 -sort_by_slack] {
+set late_ends [lmap path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $late_margin -sort_by_slack] {
   get_full_name [get_property $path endpoint]
 }]
+
+# Return the names of the registers that launch or capture on paths from
+# the mission inputs or to the outputs. The clock, the reset, the scan ports
+# and test_mode are left out.
+proc port_register_names {} {
+  set skipped [lmap pin [concat [get_property [all_clocks] sources] [get_ports -quiet {scan_* test_mode rst_n}]] {get_full_name $pin}]
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
+  set outputs [lmap port [all_outputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
+  set names [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $names
+}
+set port_names [port_register_names]
+set port_skipped 0
 foreach name [lsort -unique $late_ends] {
   set pin [get_pins $name]
   if {![regexp {^(.*)/D$} $name -> inst_name]} {
@@ -103,6 +131,10 @@ foreach name [lsort -unique $late_ends] {
   }
   set output [get_pins -quiet $inst_name/Q]
   if {$output eq "" || [get_property $output slack_max] < 1.0} {
+    continue
+  }
+  if {[dict exists $port_names $inst_name]} {
+    incr port_skipped
     continue
   }
   set clock_pin [[sta::sta_to_db_pin $pin] getInst]
@@ -115,22 +147,29 @@ foreach name [lsort -unique $late_ends] {
   if {$clock_driver ne "NULL" && [string match late_clock_buffer* [[$clock_driver getInst] getName]]} {
     continue
   }
+  set need [expr {max(3, int(ceil(($late_margin - [get_property $pin slack_max]) / $late_step - 1e-6)))}]
+  set room [expr {int(floor(([get_property $output slack_max] - $late_output_floor) / $late_step + 1e-6))}]
   lassign [$clock_pin getAvgXY] found x y
-  dict lappend late_sinks [$clock_net getName] [list [get_pins $inst_name/CLK] $x $y]
+  dict lappend late_sinks [$clock_net getName] [list [get_pins $inst_name/CLK] $x $y $need $room]
 }
 set late_count 0
+set late_stages 0
 dict for {net_name sinks} $late_sinks {
   set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks] * $dbu)}]
   set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks] * $dbu)}]
   set loads [lmap sink [lsort -unique -index 0 $sinks] {lindex $sink 0}]
-  foreach master [lreverse $late_chain] {
+  set stages [expr {min([tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 3}]], \
+    [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 4}]])}]
+  set chain [concat [lrepeat [expr {$stages - 1}] sg13g2_buf_2] sg13g2_buf_4]
+  foreach master [lreverse $chain] {
     set buffer [insert_buffer -buffer_cell $master -net [get_nets $net_name] -load_pins $loads \
       -location [list $x $y] -buffer_name late_clock_buffer -net_name late_clock_net]
     set loads [get_pins [get_full_name $buffer]/A]
   }
   incr late_count [llength [lsort -unique -index 0 $sinks]]
+  incr late_stages $stages
 }
-puts "Late clocks: $late_count registers on [dict size $late_sinks] leaf nets"
+puts "Late clocks: $late_count registers on [dict size $late_sinks] leaf nets, $late_stages buffers; $port_skipped registers on port paths left out"
 
 # port buffers
 # The scan chains reach their input ports after placement, so those ports
