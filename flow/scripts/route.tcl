@@ -23,6 +23,22 @@ file mkdir $reports
 # with edges of over 150 ps.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 
+# clock rules
+# The tree builder gives the clock nets a non-default rule. In run r07b the
+# incremental global route after the repair stopped on one of them with
+# GRT-0183 (heap underflow during 3D maze routing) on
+# u_buffer.stage_clk_clone13, a 30 um net from a clock-gate clone to its
+# first buffer. The rules are taken off every net before global routing,
+# so the clock is routed at the layers' own width and spacing.
+set ndr_count 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_count
+  }
+}
+puts "Non-default rules taken off $ndr_count nets"
+
 # layer adjustments
 # Metal2 holds the cells' pin escapes and Metal3 the macros' pin escapes, so
 # both are kept well below full. Detailed routing then converges far sooner.
