@@ -220,7 +220,7 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	    if [ "$$verdict" != PASS ]; then verdict=$${verdict:-FAIL}; status=1; fi; \
 	  fi; \
 	  tail -n 3 $(FLOW_DIR)/logs/signoff_$$name.log; echo "$$verdict  $$name" | tee -a $(SIGNOFF_SUMMARY); }; \
-	step signoff signoff run signoff/chebba_pid.toml --out $(BUILD)/signoff/chebba_pid -j $(THREADS); \
+	step signoff signoff run signoff/chebba_pid.toml -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/chebba_pid -j $(THREADS); \
 	step handoff make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) handoff; \
 	step stage_report env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_STAGE_REPORT=$(FLOW_DIR)/reports/6_final_stages.rpt \
 	  $(OPENROAD) scripts/stage_report.tcl; \
