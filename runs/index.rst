@@ -163,8 +163,43 @@ the record that describes them.
      - 39,321
      - --
      - ``r06_closure.rst``
+   * - r07a gate clones ahead of register clones, from a clean clone
+     - 2ea2da7
+     - second ECO round (stopped)
+     - -0.052 after the first ECO round
+     - -0.153
+     - +0.009
+     - 0
+     - 0 router violations
+     - --
+     - --
+     - ``r07_closure.rst``
+   * - r07b gate groups cut at the SRAMs
+     - 964d69f, then 82ccb82
+     - global route repair (stopped, GRT-0183, then GRT-0116)
+     - -0.327 after the repair
+     - --
+     - --
+     - 0 before the repair
+     - --
+     - --
+     - --
+     - ``r07_closure.rst``
+   * - r07c longer late clocks, r07a's stages through route
+     - 2ea2da7 with ``eco.tcl`` of f2cbe99
+     - GDS, full sign-off run (SIGNOFF FAIL on a stale pending row and the record)
+     - +0.104
+     - 0.000
+     - +0.048
+     - 0
+     - DRC and LVS pass
+     - 39,215
+     - 1,158,340
+     - ``r07_closure.rst``, ``r07_stages.rst``
 
-Runs r03, r04, r05b, r06b and r06c give sign-off's figures; r05a gives the flow's own figure after its first ECO round (setup and hold at the worst corner, with
-extracted parasitics). Cells count standard cells without the six macros (synthesis: as Yosys
+Runs r03, r04, r05b, r06b, r06c and r07c give sign-off's figures; r05a
+and r07a give the flow's own figure after their first ECO round (setup and
+hold at the worst corner, with extracted parasitics), and r07b the flow's
+figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).

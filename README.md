@@ -7,41 +7,46 @@ forms window sums and a cluster test, looks up a log-likelihood ratio per
 layer, and maps the sum over the layers to a probability and a trigger flag
 for the decision unit. A 144-bit event-data bus of the readout chain passes
 through in two register stages. The block is hardened flat in IHP SG13G2 at
-133 MHz (7.5 ns) with one clock, full scan and clock gating, about 34,000
+133 MHz (7.5 ns) with one clock, full scan and clock gating, about 39,000
 placed standard cells and six SRAM macros.
 
-The block is **not signed off**. The best routed database is run r06c
-(commit 883e379): its place, clock tree and route stages are run r06b's
-(a clean clone built from synthesis; the stages' inputs are identical),
-and its two ECO rounds, fill, GDS and `make signoff` ran with 883e379. The
-sign-off command's verdict is SIGNOFF FAIL. Setup is met (+0.110 ns at
-slow), hold is met at every corner (worst +0.040 ns at fast), every SRAM
-pin meets its own limits, port skew in scan shift passes, and DRC with the
-kit's deck, routing, antennas, equivalence, gate-level simulation, power
-and IR pass. What is left:
+The block is **not signed off**, and release 1.0 is not declared, although
+the sign-off command now passes on the best routed database. That is run
+r07c: run r07a's place, clock tree and route stages (a clean clone of
+commit 2ea2da7, built from synthesis), with the two ECO rounds, fill, GDS
+and `make signoff` run from a checkout of 2ea2da7 that carries
+`flow/scripts/eco.tcl` of commit f2cbe99 (late clocks sized to what each
+register lacks). In `make signoff` the sign-off command gave SIGNOFF FAIL
+with 27 checks passing: it failed `clocks` only because the pending list
+still held a clocks row with nothing left under it, and `record` only
+because `runs/signoff.csv` held r06c's count of endpoints under exceptions.
+A second sign-off run on the same database, from the same checkout with
+the pending list of commit 1e10021 (that row and the LVS tool row
+removed), gave **SIGNOFF PASS** (28 checks passed) and wrote
+`runs/signoff.csv` (`signoff run --record`). Setup is met (+0.104 ns at
+slow), hold is met at every corner (+0.048 ns at fast), port skew passes
+in both modes (0.459 ns in mission mode at slow against 0.5 ns, 0.730 ns
+in scan shift against 1.2 ns), and DRC with the kit's deck, LVS inside the
+full run, routing, antennas, equivalence, gate-level simulation,
+electrical limits, power and IR pass. The block is not declared signed
+off because:
 
-- port skew in mission mode is 0.715 ns at slow and 0.513 ns at typical
-  against 0.5 ns, on 14 event-data pass-through registers in the west
-  strip, whose clock net crosses the SRAM column;
-- LVS stopped in both full runs when its layout extractor crashed, and
-  passed when run alone on the same GDS (`signoff run --only lvs`), which
-  `signoff/pending` lists as a tool item;
-- the slack and electrical checks failed only on pending rows that had
-  nothing left to excuse, removed since, and `record` compared against
-  run r05b's figures; `runs/signoff.csv` has since been written from r06c
-  by `signoff run --record`;
-- of the project's own scripts, the register fanout check fails on 10
-  registers that drive clock-gate enables; the scan shift simulation, X
-  check, stage report, clock report, floorplan check, region density and
-  hand-off views pass.
+- of the project's own scripts, the register fanout check fails on two
+  registers that drive clock-gate enables (`m2_valid_q` 27 loads,
+  `gs_valid_q_reg_clone1` 25), each taken over 24 by the antenna diodes
+  that routing adds; the scan shift simulation, X check, stage report,
+  interface report, clock report, floorplan check and region density pass;
+- no `make signoff` has yet run from a clean checkout of one commit with
+  the current flow: run r07b, with the clock-gate groups cut at the SRAMs,
+  stopped twice in the route stage's incremental global route (GRT-0183 on
+  a clock net with a non-default rule, then GRT-0116 on a local overflow),
+  and the route stage has no recovery for the second yet.
 
 Each open item is listed with its figure and cause in `signoff/pending`.
-The register fanout fix (clock gates cloned ahead of the registers) is
-committed after r06c and has been run only to the clock tree stage.
-Details are in [runs/r06_closure.rst](runs/r06_closure.rst), and the stage
-report of the final database in [runs/r06_stages.rst](runs/r06_stages.rst).
+Details are in [runs/r07_closure.rst](runs/r07_closure.rst), and the stage
+report of the final database in [runs/r07_stages.rst](runs/r07_stages.rst).
 
-![Routed layout of run r06c](runs/img/r06c_6_final.png)
+![Routed layout of run r07c](runs/img/r07c_6_final.png)
 
 ## RTL freeze
 
@@ -59,19 +64,19 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.110 ns; hold met at every corner, worst +0.040 ns at fast | r06c, 883e379 |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.715 ns at slow and 0.513 ns at typical (14 pass-through registers); scan shift 0.715 ns; slew 95.9 ps; mean insertion 2.337 ns at slow | r06c, 883e379 |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.104 ns; hold met at every corner, worst +0.048 ns at fast | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.459 ns at slow, 0.280 ns at typical, 0.199 ns at fast (`in_beat1_q[61]` and `in_beat0_q[111]`); scan shift 0.730 ns at slow (`cfg_l0_q[3]`); slew 122.6 ps; mean insertion 2.306 ns at slow | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 34,194 at placement with the register clones; 39,321 after the tree, gate clones and repair, 60.6% utilization | r06b, e823c26; r06c, 883e379 |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 664 to 665, every register clone on a chain; the shift simulation passes on the final netlist | r06b, e823c26 |
-| Register fanout after routing | at most 24 loads | 10 registers over, all driving clock-gate enables that the clock tree stage cloned after the registers were cloned (`rd_valid_q` 46 at most); every register clone within 24 | r06b, e823c26; r06c, 883e379 |
-| Power, static IR drop | 3% per rail | 91.37 mW on the workload at typical (clock 34.11 mW); 0.097% (1.17 mV) | r06c, 883e379 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations, the kit's DRC deck passes; LVS passes when run alone, after its extractor crashed in the full run | r06b, e823c26; r06c, 883e379 |
-| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.320 ns against 0.595 ns, worst SRAM output load 53.0 fF against 64 fF | r06c, 883e379 |
+| Placed cells | about 31,000 | 34,672 at placement with the register and clock-gate clones; 39,215 after the tree, repair and ECO, 60.5% utilization | r07a, 2ea2da7; r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 662 to 663, every register clone on a chain; the shift simulation passes on the final netlist | r07a, 2ea2da7; r07c |
+| Register fanout after routing | at most 24 loads | 2 registers over, each by its antenna diodes: `m2_valid_q` 27 (23 and 4 diodes), `gs_valid_q_reg_clone1` 25 (17 and 8 diodes) | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
+| Power, static IR drop | 3% per rail | 90.52 mW on the workload at typical (clock 33.72 mW); 0.115% (1.38 mV) on VDD and 0.102% (1.22 mV) on VSS | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,579 instances, 39,458 nets, 475 ports compared) | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.292 ns against 0.595 ns, worst SRAM output load 53.6 fF against 64 fF, worst fanout 7 of 8 | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
@@ -110,6 +115,7 @@ script passes.
 | `make place` | Placement, clock-gate and register cloning, scan stitching, repair and the stage and density reports, `build/flow/3_place.odb` |
 | `make cts`, `make route`, `make eco`, `make final` | Clock tree, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
 | `make clone-table` | `runs/clones.csv` from the run's register and clock-gate clone reports |
+| `make interface-report` | Worst setup and hold slack of each interface on the final database, `build/flow/reports/6_final_interfaces.rpt` |
 | `make handoff` | Hand-off views in `build/handoff/` |
 | `make signoff` | The sign-off command and the own scripts on the final database |
 | `make test` | Everything that CI checks |
