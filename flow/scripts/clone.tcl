@@ -83,6 +83,30 @@ proc split_loads {loads count} {
     [split_loads [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+# Return the half perimeter in um of the box around a set of loads.
+proc load_span {loads} {
+  if {[llength $loads] < 2} {
+    return 0.0
+  }
+  set xs [lmap load $loads {lindex $load 2}]
+  set ys [lmap load $loads {lindex $load 3}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Return the loads to hold back for antenna diodes on a register's tree,
+# from the span of its loads (see the load budget below).
+proc diode_room {span} {
+  if {$span > 1000.0} {
+    return 10
+  }
+  if {$span > 400.0} {
+    return 4
+  }
+  return 0
+}
+
 # Return the net at the top of a buffer tree, and every net of the tree
 # with the polarity of that top.
 proc buffer_tree {net} {
@@ -186,10 +210,20 @@ proc check_register_loads {limit} {
 # Cloning runs before the scan chains are stitched, so that every clone is
 # placed and stitched like any other flip-flop. Stitching then adds one load
 # to every register, the scan input of its successor, so one load is held
-# back for it. Each group also keeps room for 4 antenna diodes, the most
-# that the repair after detailed routing put into the tree of one clone in
-# run r05b (u_buffer.rd_step_q_reg_clone4, 22 loads at the clock tree stage
-# and 26 after routing). The register fanout check counts diodes as loads.
+# back for it. The antenna repair after routing adds diodes to a register's
+# tree, and the register fanout check counts diodes as loads. Each group
+# keeps room for at least 4 diodes, the most that the repair put into the
+# tree of one clone in run r05b (u_buffer.rd_step_q_reg_clone4, 22 loads at
+# the clock tree stage and 26 after routing). The diodes follow the span of
+# the loads: in run r07c no register whose loads spanned under 400 um (half
+# perimeter) had a diode, those spanning 400 to 1000 um had up to 3, and
+# those spanning over 1000 um, the enables of the gain array's clock-gate
+# clones and some read-word bits, had up to 10
+# (u_config.cfg_gain_load_q[5]_reg_clone1, 14 loads and 10 diodes;
+# u_gain_array.gs_valid_q_reg_clone1, 17 and 8, and
+# u_gain_array.m2_valid_q_reg, 23 and 4, over the limit). A register is
+# therefore cloned when its loads, its scan load and the diode room of its
+# span exceed the limit, and its groups are sized to leave that room.
 set scan_load 1
 foreach inst [rule_registers] {
   set pin [$inst findITerm SCD]
@@ -227,7 +261,8 @@ for {set round 1} {$round <= 6} {incr round} {
     trace_loads [$output getNet] 0 loads repeaters ports
     set count [expr {[llength $loads] + [llength $ports]}]
     set slack [pin_slack $inst [[$output getMTerm] getName]]
-    if {$count + $scan_load <= $clone_limit && ($slack >= 0 || $count <= $clone_limit / 2)} {
+    set room [diode_room [load_span [concat $loads $ports]]]
+    if {$count + $scan_load + $room <= $clone_limit && ($slack >= 0 || $count <= $clone_limit / 2)} {
       continue
     }
     lappend candidates [list $inst $output $loads $repeaters $ports $slack]
@@ -235,7 +270,7 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![llength $candidates]} {
     break
   }
-  puts "Register cloning, round $round: [llength $candidates] registers over [expr {$clone_limit - $scan_load}] loads or on failing paths"
+  puts "Register cloning, round $round: [llength $candidates] registers over [expr {$clone_limit - $scan_load}] loads with their diode room, or on failing paths"
 
   foreach candidate $candidates {
     lassign $candidate inst output loads repeaters ports slack
@@ -254,12 +289,28 @@ for {set round 1} {$round <= 6} {incr round} {
     set path_end [lindex [find_timing_paths -from [get_pins "$name/[[$output getMTerm] getName]"] -path_delay max] 0]
     set path "[get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"
     set path_slack [format %.3f [get_property $path_end slack]]
-    set reason [expr {$count + $scan_load > $clone_limit ? "fanout" : "slack"}]
+    set room [diode_room [load_span [concat $loads $ports]]]
+    set reason [expr {$count + $scan_load + $room > $clone_limit ? "fanout" : "slack"}]
     set limit [expr {$reason eq "fanout" ? $group_limit : $group_limit / 2}]
 
-    # Split the loads. The original keeps the group with its scan successor,
-    # or else the group nearest to it.
-    set groups [split_loads $loads [expr {($count + $limit - 1) / $limit}]]
+    # Split the loads, into more groups while a group with the diode room
+    # of its own span is over the limit. The original keeps the group with
+    # its scan successor, or else the group nearest to it.
+    set group_count [expr {($count + $limit - 1) / $limit}]
+    while {1} {
+      set groups [split_loads $loads $group_count]
+      set fits 1
+      foreach group $groups {
+        set size [llength $group]
+        if {$size > 1 && $size > $clone_limit - $scan_load - [diode_room [load_span $group]]} {
+          set fits 0
+        }
+      }
+      if {$fits || $group_count >= $count} {
+        break
+      }
+      incr group_count
+    }
     lassign [$inst getLocation] origin_x origin_y
     set kept -1
     set nearest 1e18
