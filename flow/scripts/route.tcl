@@ -95,6 +95,28 @@ proc write_congestion_map {file_name} {
   puts [format "Congestion map: %s, %d x %d gcells, worst usage of Metal2 to Metal5 %.2f" $file_name $width $height $worst]
 }
 
+# End an incremental global route. In run r07b the incremental route after
+# the repair round (20 setup buffers, 103 resized cells and 28 hold buffers
+# on a route without overflow) stopped with GRT-0116, congestion left. A
+# trial of the same steps on r07b's database with -allow_congestion ended
+# with no message, no marker and no gcell over capacity in the database's
+# routing grid, so that flag hides whether an overflow is left. The error
+# itself is taken instead: on GRT-0116 the whole design is routed globally
+# again, which stops the stage if that too ends congested, and the caller
+# repairs hold on the new routes (a fresh route took hold from +0.05 to
+# -0.459 ns in run r06a).
+proc end_incremental_route {report_file} {
+  if {![catch {global_route -end_incremental -congestion_report_file $report_file} message]} {
+    return 0
+  }
+  if {![string match *GRT-0116* $message]} {
+    error $message
+  }
+  puts "Incremental global route ended congested ($message): routing every net globally again"
+  global_route -congestion_iterations 50 -congestion_report_file $report_file -verbose
+  return 1
+}
+
 pin_access
 set failed [catch {
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
@@ -136,7 +158,7 @@ buffer_macro_pins 0.595 64.0 0.6 0.75
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+end_incremental_route $reports/5_route_congestion_repair.rpt
 
 # Repair setup and hold once. Setup keeps a margin of 0.3 ns here. With
 # the calibrated layer values, global route was within 0.3 ns of the
@@ -155,7 +177,16 @@ for {set round 1} {$round <= 1} {incr round} {
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+  if {[end_incremental_route $reports/5_route_congestion_repair.rpt]} {
+    estimate_parasitics -global_routing
+    puts "After the second global route"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+    global_route -start_incremental
+    detailed_placement
+    end_incremental_route $reports/5_route_congestion_repair.rpt
+  }
 }
 estimate_parasitics -global_routing
 puts "After repair at global route"
