@@ -103,8 +103,8 @@ proc write_congestion_map {file_name} {
 # routing grid, so that flag hides whether an overflow is left. The error
 # itself is taken instead: on GRT-0116 the whole design is routed globally
 # again, which stops the stage if that too ends congested, and the caller
-# repairs hold on the new routes (a fresh route took hold from +0.05 to
-# -0.459 ns in run r06a).
+# repairs setup and hold on the new routes (a fresh route took hold from
+# +0.05 to -0.459 ns in run r06a).
 proc end_incremental_route {report_file} {
   if {![catch {global_route -end_incremental -congestion_report_file $report_file} message]} {
     return 0
@@ -166,8 +166,11 @@ end_incremental_route $reports/5_route_congestion_repair.rpt
 # more rounds left the repair's own figures unchanged (setup -0.162, -0.250
 # and -0.250 ns, hold -0.027 ns), while the incremental routes of the
 # repaired nets took setup to -0.628 ns, where a fresh global route of the
-# same database gave -0.31 ns.
-for {set round 1} {$round <= 1} {incr round} {
+# same database gave -0.31 ns. A round whose incremental route ends
+# congested is followed by a second round on the fresh global route: in a
+# trial on run r07b's database the fresh route read -0.888 ns setup and
+# -0.115 ns hold, against -0.327 and +0.05 ns in the repair's own figures.
+for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   if {[worst_slack -max] >= 0.3 && [worst_slack -min] >= 0.05} {
     break
@@ -177,16 +180,13 @@ for {set round 1} {$round <= 1} {incr round} {
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint
   global_route -start_incremental
   detailed_placement
-  if {[end_incremental_route $reports/5_route_congestion_repair.rpt]} {
-    estimate_parasitics -global_routing
-    puts "After the second global route"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-    global_route -start_incremental
-    detailed_placement
-    end_incremental_route $reports/5_route_congestion_repair.rpt
+  if {![end_incremental_route $reports/5_route_congestion_repair.rpt]} {
+    break
   }
+  estimate_parasitics -global_routing
+  puts "Repair round $round ended in a fresh global route"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
 estimate_parasitics -global_routing
 puts "After repair at global route"
