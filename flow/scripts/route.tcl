@@ -188,6 +188,19 @@ for {set round 1} {$round <= 2} {incr round} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
+# The incremental route of the repaired nets can undo part of the hold
+# repair: in run r08b the repair ended at -0.014 ns (RSZ-0064 on one scan
+# input) and the route of the repaired nets left -0.069 ns on one endpoint.
+# A hold-only pass follows whenever hold is missed after the round.
+estimate_parasitics -global_routing
+if {[worst_slack -min] < 0.0} {
+  puts "Hold pass after the repair round"
+  report_worst_slack -min -digits 3
+  repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+  global_route -start_incremental
+  detailed_placement
+  end_incremental_route $reports/5_route_congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 puts "After repair at global route"
 report_worst_slack -max -digits 3
@@ -198,9 +211,12 @@ report_tns -min -digits 3
 # Stop before detailed routing unless timing is nearly met, because a
 # detailed route takes most of an hour. The ECO rounds mend up to about a
 # nanosecond of setup by sizing (r05b went from -0.729 to +0.191 ns on its
-# own extraction).
+# own extraction), and repair hold at sign-off's extraction (r07c went from
+# -0.034 ns extracted after routing to +0.048 ns). Hold stops the stage
+# beyond -0.1 ns; the floor of -0.05 ns stopped run r08b on one endpoint at
+# -0.069 ns.
 set setup_floor -1.0
-set hold_floor -0.05
+set hold_floor -0.1
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
