@@ -104,7 +104,7 @@ proc diode_room {span} {
   if {$span > 400.0} {
     return 4
   }
-  return 0
+  return 1
 }
 
 # Return the net at the top of a buffer tree, and every net of the tree
@@ -221,7 +221,10 @@ proc check_register_loads {limit} {
 # clones and some read-word bits, had up to 10
 # (u_config.cfg_gain_load_q[5]_reg_clone1, 14 loads and 10 diodes;
 # u_gain_array.gs_valid_q_reg_clone1, 17 and 8, and
-# u_gain_array.m2_valid_q_reg, 23 and 4, over the limit). A register is
+# u_gain_array.m2_valid_q_reg, 23 and 4, over the limit). In run r08 one
+# register whose loads spanned 354 um got one diode
+# (u_cluster.cl1_sum_q[47]_reg, 23 loads and the scan load, 25 after
+# routing), so under 400 um one load is held back too. A register is
 # therefore cloned when its loads, its scan load and the diode room of its
 # span exceed the limit, and its groups are sized to leave that room.
 set scan_load 1
