@@ -37,7 +37,7 @@ Inside the block, Metal1 rails follow the rows and join the TopMetal1
 straps (4 um wide, 60 um pitch). Metal5 straps (1.8 um wide, 37.8 um pitch)
 run under them. Each SRAM has its own Metal5 straps (2 um wide, 30 um
 pitch) across its Metal4 supply pins. Sign-off measured a static drop of
-1.38 mV (0.115%) on VDD and 1.22 mV (0.102%) on VSS in run r07c.
+1.23 mV (0.103%) on VDD and 0.93 mV (0.078%) on VSS in run r08.
 
 Clock
 -----
@@ -49,8 +49,8 @@ below, and your tree must balance the block's ``clk`` pin against it.
 ==============================  ===============  ===============
 Corner                          Insertion delay  Run
 ==============================  ===============  ===============
-Slow (1.08 V, 125 C)            2.306 ns         r07c
-Fast (1.32 V, -40 C)            1.032 ns         r07c
+Slow (1.08 V, 125 C)            2.243 ns         r08 
+Fast (1.32 V, -40 C)            0.990 ns         r08 
 ==============================  ===============  ===============
 
 Timing budgets
@@ -69,7 +69,7 @@ Interface       Input delay     Output delay     Load and driver
 ``scan_*``      10 ns at 40 ns  10 ns at 40 ns   20 fF, scan shift only
 ==============  ==============  ===============  ===================================
 
-The worst slack at each interface in run r07c is given below, for setup
+The worst slack at each interface in run r08 is given below, for setup
 at the slow corner and hold at the fast corner. It comes from
 ``scripts/interface_report.tcl`` (``make interface-report``) on the final
 database, which times one nominal extraction of the routed wires with the
@@ -78,11 +78,11 @@ capacitance scaled for each corner as sign-off scales it.
 ==================  ===========  ==========
 Interface           Setup slow   Hold fast
 ==================  ===========  ==========
-``trk_in_*`` in     1.078 ns     0.107 ns
-``trk_in_ready``    3.392 ns     0.275 ns
-``res_*``           2.753 ns     0.141 ns
-``evt_in``          2.197 ns     0.136 ns
-``evt_out``         3.336 ns     0.086 ns
+``trk_in_*`` in     0.350 ns     0.088 ns
+``trk_in_ready``    3.445 ns     0.266 ns
+``res_*``           2.751 ns     0.163 ns
+``evt_in``          2.263 ns     0.171 ns
+``evt_out``         3.278 ns     0.114 ns
 ==================  ===========  ==========
 
 Reset
@@ -109,9 +109,8 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. In run r07a, whose placement run r07c keeps, chains 0 to 6 hold
-663 flip-flops and chain 7 holds 662, with every register clone on a
-chain. ``test_mode`` hands the
+25 MHz. In run r08 chains 0 to 4 hold 665 flip-flops and chains 5 to 7
+hold 664, with every register clone on a chain. ``test_mode`` hands the
 flip-flops' resets to ``rst_n`` directly.
 Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
 to its capture: the scan shift constraints give them no budget, and sign-off

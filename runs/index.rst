@@ -196,10 +196,43 @@ the record that describes them.
      - 39,215
      - 1,158,340
      - ``r07_closure.rst``, ``r07_stages.rst``
+   * - r08 diode room in the clone groups, from a clean clone
+     - 62513c7 through the clock tree, then b1b7f41
+     - GDS, full sign-off run (SIGNOFF FAIL on the record; PASS with ``--record``)
+     - +0.112
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 38,752
+     - 1,147,086
+     - ``r08_closure.rst``, ``r08_stages.rst``
+   * - r08b the same commit from an empty build folder
+     - b1b7f41
+     - global route repair (stopped at the hold floor)
+     - -0.306 after the repair
+     - -5.447
+     - -0.069
+     - 0
+     - --
+     - --
+     - --
+     - ``r08_closure.rst``
+   * - r08c hold pass after the repair round
+     - 180a24b
+     - detailed route (stopped to free cores)
+     - -0.285 after the repair
+     - -3.318
+     - +0.039
+     - 0
+     - --
+     - --
+     - --
+     - ``r08_closure.rst``
 
-Runs r03, r04, r05b, r06b, r06c and r07c give sign-off's figures; r05a
-and r07a give the flow's own figure after their first ECO round (setup and
-hold at the worst corner, with extracted parasitics), and r07b the flow's
-figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
+Runs r03, r04, r05b, r06b, r06c, r07c and r08 give sign-off's figures;
+r05a and r07a give the flow's own figure after their first ECO round
+(setup and hold at the worst corner, with extracted parasitics), and r07b,
+r08b and r08c the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).

@@ -10,43 +10,41 @@ through in two register stages. The block is hardened flat in IHP SG13G2 at
 133 MHz (7.5 ns) with one clock, full scan and clock gating, about 39,000
 placed standard cells and six SRAM macros.
 
-The block is **not signed off**, and release 1.0 is not declared, although
-the sign-off command now passes on the best routed database. That is run
-r07c: run r07a's place, clock tree and route stages (a clean clone of
-commit 2ea2da7, built from synthesis), with the two ECO rounds, fill, GDS
-and `make signoff` run from a checkout of 2ea2da7 that carries
-`flow/scripts/eco.tcl` of commit f2cbe99 (late clocks sized to what each
-register lacks). In `make signoff` the sign-off command gave SIGNOFF FAIL
-with 27 checks passing: it failed `clocks` only because the pending list
-still held a clocks row with nothing left under it, and `record` only
-because `runs/signoff.csv` held r06c's count of endpoints under exceptions.
-A second sign-off run on the same database, from the same checkout with
-the pending list of commit 1e10021 (that row and the LVS tool row
-removed), gave **SIGNOFF PASS** (28 checks passed) and wrote
-`runs/signoff.csv` (`signoff run --record`). Setup is met (+0.104 ns at
-slow), hold is met at every corner (+0.048 ns at fast), port skew passes
-in both modes (0.459 ns in mission mode at slow against 0.5 ns, 0.730 ns
-in scan shift against 1.2 ns), and DRC with the kit's deck, LVS inside the
-full run, routing, antennas, equivalence, gate-level simulation,
-electrical limits, power and IR pass. The block is not declared signed
-off because:
+The block is **not signed off**, and release 1.0 is not declared. The
+best routed database is run r08's: a clean clone of commit 62513c7 built
+from synthesis in an empty folder through the clock tree stage, and a
+clean clone of commit b1b7f41 from the route stage on, in the same folder
+(the earlier stages have the same inputs in both commits). In
+`make signoff` the sign-off command gave SIGNOFF FAIL with 28 checks
+passing, failing only `record`, because `runs/signoff.csv` still held run
+r07c's figures (endpoints under exceptions, power and wire length moved
+beyond their bands). A second run of the sign-off command on the same
+database with `--record` gave **SIGNOFF PASS** (28 checks passed) and
+wrote `runs/signoff.csv`. Setup is met (+0.112 ns at slow), hold is met
+at every corner (+0.051 ns at fast), port skew passes in both modes
+(0.438 ns in mission mode at slow against 0.5 ns, 0.734 ns in scan shift
+against 1.2 ns), and DRC with the kit's deck, LVS, routing, antennas,
+equivalence, gate-level simulation, electrical limits, power and IR pass.
+The block is not declared signed off because:
 
-- of the project's own scripts, the register fanout check fails on two
-  registers that drive clock-gate enables (`m2_valid_q` 27 loads,
-  `gs_valid_q_reg_clone1` 25), each taken over 24 by the antenna diodes
-  that routing adds; the scan shift simulation, X check, stage report,
-  interface report, clock report, floorplan check and region density pass;
-- no `make signoff` has yet run from a clean checkout of one commit with
-  the current flow: run r07b, with the clock-gate groups cut at the SRAMs,
-  stopped twice in the route stage's incremental global route (GRT-0183 on
-  a clock net with a non-default rule, then GRT-0116 on a local overflow),
-  and the route stage has no recovery for the second yet.
+- of the project's own scripts, the register fanout check fails on one
+  register, `u_cluster.cl1_sum_q[47]_reg`, with 25 loads: 23 loads, the
+  scan load and one antenna diode added after routing (the sign-off
+  command counts diodes as capacitance, not as fanout; the project's
+  script counts them as loads). The scan shift simulation, X check, stage
+  report, interface report, clock report, floorplan check, region density
+  and hand-off views pass. Commit 2068587 leaves room for one diode on
+  every register; it has been placed (482 register clones), not routed;
+- the route stage does not repeat exactly at a fixed thread count (runs
+  r08, r08b and r08c part at its incremental global route), and run r08b,
+  a clean clone of b1b7f41 from an empty folder, stopped at the route
+  stage's hold floor (mended in commit 180a24b).
 
 Each open item is listed with its figure and cause in `signoff/pending`.
-Details are in [runs/r07_closure.rst](runs/r07_closure.rst), and the stage
-report of the final database in [runs/r07_stages.rst](runs/r07_stages.rst).
+Details are in [runs/r08_closure.rst](runs/r08_closure.rst), and the stage
+report of the final database in [runs/r08_stages.rst](runs/r08_stages.rst).
 
-![Routed layout of run r07c](runs/img/r07c_6_final.png)
+![Routed layout of run r08](runs/img/r08_6_final.png)
 
 ## RTL freeze
 
@@ -64,20 +62,20 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.104 ns; hold met at every corner, worst +0.048 ns at fast | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.459 ns at slow, 0.280 ns at typical, 0.199 ns at fast (`in_beat1_q[61]` and `in_beat0_q[111]`); scan shift 0.730 ns at slow (`cfg_l0_q[3]`); slew 122.6 ps; mean insertion 2.306 ns at slow | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.112 ns; hold met at every corner, worst +0.051 ns at fast | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.438 ns at slow, 0.294 ns at typical, 0.201 ns at fast (`in_beat1_q[126]`); scan shift 0.734 ns at slow (`rd_layer_q[0]_reg_clone3`); slew 70.4 ps; mean insertion 2.243 ns at slow | r08, b1b7f41 (stages through the clock tree from 62513c7) |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 34,672 at placement with the register and clock-gate clones; 39,215 after the tree, repair and ECO, 60.5% utilization | r07a, 2ea2da7; r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 662 to 663, every register clone on a chain; the shift simulation passes on the final netlist | r07a, 2ea2da7; r07c |
-| Register fanout after routing | at most 24 loads | 2 registers over, each by its antenna diodes: `m2_valid_q` 27 (23 and 4 diodes), `gs_valid_q_reg_clone1` 25 (17 and 8 diodes) | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
-| Power, static IR drop | 3% per rail | 90.52 mW on the workload at typical (clock 33.72 mW); 0.115% (1.38 mV) on VDD and 0.102% (1.22 mV) on VSS | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,579 instances, 39,458 nets, 475 ports compared) | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
-| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.292 ns against 0.595 ns, worst SRAM output load 53.6 fF against 64 fF, worst fanout 7 of 8 | r07c, 2ea2da7 with `eco.tcl` of f2cbe99 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.1% branches; mutants pass | signoff, 3e18849 |
+| Placed cells | about 31,000 | 34,667 at placement with 370 register and 319 clock-gate clones; 38,752 after the tree, repair and ECO, 59.9% utilization | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 664 to 665, every register clone on a chain; the shift simulation passes on the final netlist | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Register fanout after routing | at most 24 loads | 1 register over by one antenna diode: `cl1_sum_q[47]` 25 (23 loads, the scan load and 1 diode) | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Power, static IR drop | 3% per rail | 87.75 mW on the workload at typical (clock 31.62 mW); 0.103% (1.23 mV) on VDD and 0.078% (0.93 mV) on VSS | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,947 instances, 39,030 nets, 475 ports compared) | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.339 ns against 0.595 ns, worst SRAM output load 52.6 fF against 64 fF, worst fanout 6 of 8 | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; mutants pass | r08, b1b7f41 (stages through the clock tree from 62513c7) |
 
 Run records are in [runs/](runs/index.rst). The specification is in
 [doc/interface.rst](doc/interface.rst), the plan with the floorplan and
@@ -121,8 +119,11 @@ script passes.
 | `make test` | Everything that CI checks |
 
 Each stage reads the previous stage's database and runs again only when the
-content of its inputs changes. `THREADS` (default 8) pins the thread count,
-so that runs repeat exactly. `build/` may be a link to a folder elsewhere.
+content of its inputs changes. `THREADS` (default 8) pins the thread count.
+At a fixed count the stages through the clock tree repeat exactly (runs
+r08, r08b and r08c); the route stage does not, since its incremental
+global route after the slew repair gives different results from run to
+run. `build/` may be a link to a folder elsewhere.
 
 ## Own checks
 
