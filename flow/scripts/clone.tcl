@@ -99,7 +99,7 @@ proc load_span {loads} {
 # from the span of its loads (see the load budget below).
 proc diode_room {span} {
   if {$span > 1000.0} {
-    return 10
+    return 14
   }
   if {$span > 400.0} {
     return 4
@@ -224,7 +224,10 @@ proc check_register_loads {limit} {
 # u_gain_array.m2_valid_q_reg, 23 and 4, over the limit). In run r08 one
 # register whose loads spanned 354 um got one diode
 # (u_cluster.cl1_sum_q[47]_reg, 23 loads and the scan load, 25 after
-# routing), so under 400 um one load is held back too. A register is
+# routing), so under 400 um one load is held back too. In run r08d
+# u_config.cfg_gain_load_q[5]_reg, 12 clock-gate enables and the scan load
+# over 1,239 um, got 13 diodes (two or three beside each far enable pin),
+# so over 1000 um 14 loads are held back. A register is
 # therefore cloned when its loads, its scan load and the diode room of its
 # span exceed the limit, and its groups are sized to leave that room.
 set scan_load 1
