@@ -229,8 +229,19 @@ the record that describes them.
      - --
      - --
      - ``r08_closure.rst``
+   * - r08d room for one diode on every register, from a clean clone
+     - 2068587
+     - GDS, full sign-off run (SIGNOFF FAIL on func port skew and the record)
+     - +0.108
+     - 0.000
+     - +0.050
+     - 0
+     - DRC and LVS pass
+     - 39,342
+     - 1,161,285
+     - ``r08_closure.rst``
 
-Runs r03, r04, r05b, r06b, r06c, r07c and r08 give sign-off's figures;
+Runs r03, r04, r05b, r06b, r06c, r07c, r08 and r08d give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b and r08c the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

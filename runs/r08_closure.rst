@@ -202,16 +202,73 @@ span under 400 um, so that registers with 23 loads are cloned. On r08's
 floorplan (scratch build r08q, 4 threads) the place stage made 482
 register clones against 370, in three rounds, with at most 23 loads after
 stitching (one below the limit) and setup at -0.345 ns (TNS -0.730 ns
-against -0.784 ns). Run r08d, a clean clone of 2068587 in an empty build
-folder at 8 threads, made the same 482 clones; it had not ended when this
-record was written.
+against -0.784 ns).
+
+Run r08d
+--------
+
+A clean clone of commit 2068587 in an empty build folder, ``make signoff``
+at 8 threads. Place: the same 482 register clones and 319 gate clones,
+eight chains of 678 and 679 flip-flops. The clock tree stage ended at
++0.019 ns setup and +0.028 ns hold (mean insertion 2.329 ns at slow,
+1%-99% spread 0.426 ns). Global route read -1.792 ns setup and -0.454 ns
+hold before repair; the repair round ended at -0.370 ns in its own
+figures, and the hold pass of commit 180a24b ran (hold -0.067 ns after
+the incremental route, 41 hold buffers, then +0.050 ns). The stage went
+on at -0.559 ns setup. Routed with 0 violations, extracted: -0.616 ns
+setup and -0.012 ns hold. The first ECO round gave 71 registers late
+clocks (186 buffers on 40 leaf nets) and ended at +0.063 ns setup and
+-0.040 ns hold; the second ended at +0.108 ns and +0.050 ns, both with 0
+router violations.
+
+The register fanout script on the final database fails on one register::
+
+    u_config.cfg_gain_load_q[5]_reg                                  26
+    FAIL: 1 registers over 24 loads
+
+It drives 12 clock-gate enables and the scan load over 1,239 um, and
+antenna repair put 13 diodes on its tree, two or three beside each far
+enable pin: more than the 10 held back for that span. ``cl1_sum_q[47]``
+and the other compact registers are within 24. Commit 6686f4a holds back
+14 loads for spans over 1000 um; on r08's floorplan (r08q, 4 threads) the
+place stage made 499 register clones, the new ones splitting the six
+``cfg_gain_load_q`` registers, ``rd_valid_q``, ``gs_valid_q``,
+``cl1_valid_q`` and read-word bits, with setup at -0.345 ns (TNS
+-0.674 ns). It has not been routed.
+
+``make signoff``'s sign-off step on r08d::
+
+    SIGNOFF FAIL chebba_pid (not signed off): 27 passed; failed: clocks, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+    FAIL  clocks       9 of 10 items passed, 340 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.61832 ns (at most 0.5), u_ingress.in_beat1_q[126]_reg/CLK at 2.961, mean 2.342; 44 of 608 port registers over
+
+The record check failed on figures that the clones moved (1,401
+endpoints under exceptions against 1,386, wire length), against
+``runs/signoff.csv`` as it stood at 2068587. Setup +0.108 ns and hold
++0.050 ns pass, DRC (2,552 s) and LVS pass, power 89.58 mW, static drop
+0.111%, clock-pin slew 82.6 ps, port skew 0.439 ns at typical and
+0.320 ns at fast. In mission mode at slow the same register as in r08,
+``in_beat1_q[126]``, is the latest port register, at 2.961 ns against
+r08's 2.682 ns, and the mean rose from 2.243 to 2.342 ns; the cause has
+not been traced. The own scripts of ``make signoff`` on r08d had not
+ended when this record was written, apart from the register fanout
+script above, run by hand on the same database. The run with
+``--record`` on r08d was stopped, since r08 stays the best database.
 
 Open after r08
 --------------
 
-- Register fanout: ``cl1_sum_q[47]`` at 25 with one diode in r08. The
-  fourth attempt (2068587) has been placed but not routed.
+- Register fanout: one register over in each routed run, by the antenna
+  diodes that repair adds after routing (r08 ``cl1_sum_q[47]`` 25, r08d
+  ``cfg_gain_load_q[5]`` 26). The fifth attempt (6686f4a) has been placed
+  but not routed. The diodes per register are not bounded by the span of
+  its loads alone, so a bound on the length of the enable nets, or a
+  repair that prefers jumpers on register nets, may be needed.
 - The route stage does not repeat exactly: its incremental global route
   after the slew repair gives different results at the same thread count.
+- Port skew in mission mode: 0.438 ns in r08 and 0.618 ns in r08d at
+  slow, on the same ingress register; the cause of r08d's figure has not
+  been traced.
 - No ``make signoff`` of one commit has yet passed both the sign-off
   command and every own script.

@@ -33,8 +33,13 @@ The block is not declared signed off because:
   command counts diodes as capacitance, not as fanout; the project's
   script counts them as loads). The scan shift simulation, X check, stage
   report, interface report, clock report, floorplan check, region density
-  and hand-off views pass. Commit 2068587 leaves room for one diode on
-  every register; it has been placed (482 register clones), not routed;
+  and hand-off views pass. Run r08d, from a clean clone of commit
+  2068587 (room for one diode on every register), mended that register
+  but routed with one other over: `u_config.cfg_gain_load_q[5]_reg`, 26
+  loads with 13 diodes; its sign-off also failed port skew in mission mode
+  (0.618 ns at slow, against r08's 0.438 ns, cause not yet traced). Commit
+  6686f4a leaves more room on registers whose loads spread over 1000 um;
+  it has been placed, not routed;
 - the route stage does not repeat exactly at a fixed thread count (runs
   r08, r08b and r08c part at its incremental global route), and run r08b,
   a clean clone of b1b7f41 from an empty folder, stopped at the route
