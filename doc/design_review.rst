@@ -47,7 +47,7 @@ Serious
    * - 7
      - The core was sized from the area before scan replacement. About 4,000 flip-flops grow by 14.5 um2 each, which adds about 58,000 um2 after sizing and takes placement to about 56%.
      - The 52% is taken on the netlist after scan replacement.
-     - The floorplan check in CI reads utilization on the placed database, after scan replacement.
+     - The floorplan check in CI reads the starting utilization on the netlist as it enters placement, after scan replacement (the floorplan database beside the placed one), and prints the placed utilization beside it (51.8% and 54.1% in run r08d). Its test case adds 3% of cell area to the floorplan database and sees the rule fail.
    * - 8
      - A reset of the block alone clears the gain and threshold registers while the tables keep their contents. The next tracklets are processed at once, with zero gains and a zero trigger threshold, so every track is flagged and the decision unit takes the results as valid. Packets still in the buffer are lost without notice.
      - Gain and threshold registers have no reset, so a reset keeps the applied configuration. The interface document states this and that buffered packets must be sent again.

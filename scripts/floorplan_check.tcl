@@ -75,9 +75,12 @@ proc leaf_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
-if {![file exists $odb_file]} {
-  puts "FAIL  database               $odb_file does not exist"
-  exit 1
+set start_file [setting CHEBBA_START_ODB [file join [file dirname $odb_file] 2_floorplan.odb]]
+foreach file [list $odb_file $start_file] {
+  if {![file exists $file]} {
+    puts "FAIL  database               $file does not exist"
+    exit 1
+  }
 }
 puts "reading $odb_file"
 read_db $odb_file
@@ -88,58 +91,90 @@ set dbu_per_um [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Sort the instances into macros and cells
-set macros [list]
-set cells [list]
-set physical 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  } elseif {[$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
-    incr physical
-  } else {
-    lappend cells $inst
+# Sort the instances of a block into macros, cells and physical-only cells
+proc sort_instances {block} {
+  set macros [list]
+  set cells [list]
+  set physical 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend macros $inst
+    } elseif {[$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
+      incr physical
+    } else {
+      lappend cells $inst
+    }
   }
+  return [list $macros $cells $physical]
+}
+lassign [sort_instances $block] macros cells physical
+
+# Sum the area of cells by kind; the total comes under the key "all"
+proc cell_areas {cells} {
+  set groups [dict create "scan flip-flops" {0 0.0} "clock gates" {0 0.0} "buffers and inverters" {0 0.0} \
+    "delay cells" {0 0.0} "other logic" {0 0.0}]
+  set total 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set name [$master getName]
+    if {[string match sg13g2_sdf* $name]} {
+      set group "scan flip-flops"
+    } elseif {[string match *lgcp* $name]} {
+      set group "clock gates"
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $name]} {
+      set group "buffers and inverters"
+    } elseif {[string match sg13g2_dlygate* $name]} {
+      set group "delay cells"
+    } else {
+      set group "other logic"
+    }
+    lassign [dict get $groups $group] count sum
+    dict set groups $group [list [incr count] [expr {$sum + $area}]]
+    set total [expr {$total + $area}]
+  }
+  dict set groups all [list [llength $cells] $total]
+  return $groups
 }
 
-# Check utilization after scan replacement
+# Check the starting utilization
+# The plan takes the starting utilization on the netlist as it enters
+# placement, after scan replacement: that is the floorplan database, which
+# the place stage reads. The place stage then adds register and clock-gate
+# clones and repair buffers; the placed utilization is printed beside it
+# and has no target of its own.
 puts "checking utilization"
 set target_utilization 52.0
 set utilization_margin 2.0
-set groups [dict create "scan flip-flops" 0.0 "clock gates" 0.0 "buffers and inverters" 0.0 "delay cells" 0.0 "other logic" 0.0]
-set counts [dict create "scan flip-flops" 0 "clock gates" 0 "buffers and inverters" 0 "delay cells" 0 "other logic" 0]
-set cell_area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  set name [$master getName]
-  if {[string match sg13g2_sdf* $name]} {
-    set group "scan flip-flops"
-  } elseif {[string match *lgcp* $name]} {
-    set group "clock gates"
-  } elseif {[regexp {^sg13g2_(buf|inv)_} $name]} {
-    set group "buffers and inverters"
-  } elseif {[string match sg13g2_dlygate* $name]} {
-    set group "delay cells"
-  } else {
-    set group "other logic"
-  }
-  dict set groups $group [expr {[dict get $groups $group] + $area}]
-  dict incr counts $group
-  set cell_area [expr {$cell_area + $area}]
-}
+puts "reading $start_file"
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $start_file
+set start_block [[$start_db getChip] getBlock]
+lassign [sort_instances $start_block] start_macros start_cells start_physical
+set start_groups [cell_areas $start_cells]
+set placed_groups [cell_areas $cells]
 set macro_area 0.0
 foreach inst $macros {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set start_cores [expr {[um [[$start_block getCoreArea] dx]] * [um [[$start_block getCoreArea] dy]]}]
+if {abs($start_cores - $core_area) > 1.0} {
+  puts [format "FAIL  database               the core of %s (%.0f um2) is not the placed core (%.0f um2)" \
+    $start_file $start_cores $core_area]
+  exit 1
+}
+set utilization [expr {100.0 * ([lindex [dict get $start_groups all] 1] + $macro_area) / $core_area}]
+set placed_utilization [expr {100.0 * ([lindex [dict get $placed_groups all] 1] + $macro_area) / $core_area}]
 report_rule utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-  [format "%.1f%% (plan %.0f +-%.0f points)" $utilization $target_utilization $utilization_margin]
-dict for {group area} $groups {
-  detail [format "%-22s %6d cells %11.0f um2" $group [dict get $counts $group] $area]
+  [format "%.1f%% entering placement (plan %.0f +-%.0f points), %.1f%% placed" \
+    $utilization $target_utilization $utilization_margin $placed_utilization]
+detail [format "%-22s %-29s %s" "" "entering placement" "placed"]
+dict for {group figures} $start_groups {
+  if {$group eq "all"} continue
+  detail [format "%-22s %6d cells %11.0f um2 %6d cells %11.0f um2" $group {*}$figures {*}[dict get $placed_groups $group]]
 }
 detail [format "%-22s %6d cells %11.0f um2" "macros" [llength $macros] $macro_area]
 detail [format "%-22s %11.0f um2 (%.1f x %.1f um), %d physical-only cells left out" \

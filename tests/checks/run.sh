@@ -102,7 +102,20 @@ floorplan_case() {
 # floorplan check
 check floorplan_good pass "all rules passed" floorplan_check CHEBBA_ODB="$good_odb"
 check floorplan_no_database fail "does not exist" floorplan_check CHEBBA_ODB="$work/missing.odb"
-floorplan_case extra_area utilization
+# Starting utilization is read from the floorplan database beside the
+# placed one, so this case adds the area there.
+start_odb=$(dirname "$good_odb")/2_floorplan.odb
+placed_odb=$good_odb
+good_odb=$start_odb
+if mutate_odb extra_area; then
+  good_odb=$placed_odb
+  check_bad extra_area floorplan_good "^PASS  utilization" "^FAIL  utilization" floorplan_check \
+    CHEBBA_ODB="$good_odb" CHEBBA_START_ODB="$work/extra_area.odb"
+  rm -f "$work/extra_area.odb"
+fi
+good_odb=$placed_odb
+check floorplan_no_start_database fail "2_floorplan.odb does not exist" floorplan_check \
+  CHEBBA_ODB="$good_odb" CHEBBA_START_ODB="$work/2_floorplan.odb"
 floorplan_case wide_die "die aspect"
 floorplan_case rotate_macro "macro orientation"
 floorplan_case move_macro "macro positions"

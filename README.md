@@ -139,7 +139,7 @@ the latest stage under `build/flow`.
 
 | Script | What it measures |
 | --- | --- |
-| `scripts/floorplan_check.tcl` | Utilization after scan replacement, die aspect, macro set, orientation, positions and halos, pin sides, signal layers, top routing layer, scan flip-flops and chains |
+| `scripts/floorplan_check.tcl` | Starting utilization on the netlist entering placement, after scan replacement (the placed utilization printed beside it), die aspect, macro set, orientation, positions and halos, pin sides, signal layers, top routing layer, scan flip-flops and chains |
 | `scripts/stage_report.tcl` | Worst setup slack and TNS of each pipeline stage at the slow corner, stages found by register prefix; a routed database is extracted and timed as the sign-off command does |
 | `scripts/interface_report.tcl` | Worst setup slack at slow and hold slack at fast of each interface (`trk_in_*`, `trk_in_ready`, `res_*`, `evt_in`, `evt_out`) on the routed database, with the corners' capacitance scaled as the sign-off command scales it; the figures of the integration notes |
 | `scripts/correlation.tcl` | Setup slack of the 100 worst endpoints at slow, global route against the extracted wires, and the resistance and capacitance of each net on the worst paths |
