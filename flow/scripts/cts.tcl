@@ -44,6 +44,215 @@ puts "Before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# clock connections across the macro stacks
+# The SRAMs block Metal1 to Metal4 and the grid's Metal5 straps cross them,
+# so a vertical clock wire cannot pass over a macro and must go round the
+# end of the macro column. The tree builder draws its branches straight
+# across. In run r08d 11 clock nets crossed a stack and were routed 700 to
+# 2,150 um for pins 300 to 400 um apart; 399 of the 447 registers whose
+# clock arrived over 0.4 ns after the mean at slow sat behind them, among
+# them u_ingress.in_beat1_q[126], whose port skew missed by 0.118 ns. How
+# long the detour is depends on the congestion at the column's end, so it
+# changed from run to run (r08: 0.438 ns on the same register).
+# A pin whose driver is across a stack is moved to the nearest clock net on
+# its own side that is nearer than the path round the end of the stack: a
+# net of the same gated tree (the same clock gate, or the port, up the
+# buffers), whose driver's clock arrives within 0.08 ns of the old driver's
+# at slow, with fewer than 8 pins and not in the pin's own subtree. A
+# driver left without pins is removed.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+# The length of the shortest path between two points that goes round the
+# end of the macros lying between them, or 0 when a vertical path between
+# them, at some x between the two, passes no macro
+proc detour_length {xa ya xb yb} {
+  set low [expr {min($ya, $yb)}]
+  set high [expr {max($ya, $yb)}]
+  set spans {}
+  foreach box $::macro_boxes {
+    if {[$box yMax] > $low && [$box yMin] < $high} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  # the run of abutting macro spans that covers the point furthest left
+  set spans [lsort -integer -index 0 $spans]
+  set start [expr {min($xa, $xb)}]
+  set west ""
+  set east ""
+  foreach span $spans {
+    lassign $span left right
+    if {$east eq ""} {
+      if {$left <= $start && $right > $start} {
+        lassign $span west east
+      }
+    } elseif {$left <= $east && $right > $east} {
+      set east $right
+    }
+  }
+  if {$east eq "" || $east < max($xa, $xb)} {
+    return 0
+  }
+  set round_west [expr {abs($xa - $west) + abs($xb - $west)}]
+  set round_east [expr {abs($xa - $east) + abs($xb - $east)}]
+  return [expr {($high - $low) + min($round_west, $round_east)}]
+}
+
+# 1 when every vertical path between two points, at any x between them,
+# passes over a macro
+proc vertical_blocked {xa ya xb yb} {
+  return [expr {[detour_length $xa $ya $xb $yb] > 0}]
+}
+
+# The clock gate (or "port") at the top of an instance's run of buffers
+proc clock_domain {inst} {
+  for {set step 0} {$step < 100} {incr step} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+  }
+  error "clock domain: no top above [$inst getName]"
+}
+
+# The instances that a clock pin's instance drives, down the tree
+proc clock_subtree {inst} {
+  set found [dict create [$inst getName] 1]
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set next [$load getInst]
+        if {[$load isOutputSignal] || [dict exists $found [$next getName]]} {
+          continue
+        }
+        dict set found [$next getName] 1
+        lappend pending $next
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# the clock nets driven by a buffer or a clock gate
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || !([string match sg13g2_buf_* [$master getName]] || [string match *gcp* [$master getName]])} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  dict set tree_nets [$net getName] [list $net $driver $x $y \
+    [clock_domain [$driver getInst]] [pin_arrival $driver]]
+}
+
+set moved 0
+set unmoved 0
+dict for {name entry} $tree_nets {
+  lassign $entry net driver driver_x driver_y domain arrival
+  foreach pin [clock_pins $net] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {![vertical_blocked $driver_x $driver_y $pin_x $pin_y]} {
+      continue
+    }
+    set detour [detour_length $driver_x $driver_y $pin_x $pin_y]
+    set subtree [clock_subtree [$pin getInst]]
+    set best ""
+    set best_distance 0
+    dict for {other other_entry} $tree_nets {
+      lassign $other_entry other_net other_driver x y other_domain other_arrival
+      if {$other eq $name || $other_domain ne $domain || abs($other_arrival - $arrival) > 0.08
+          || [llength [clock_pins $other_net]] >= 8 || [dict exists $subtree [[$other_driver getInst] getName]]
+          || [vertical_blocked $x $y $pin_x $pin_y]} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance >= $detour} {
+        continue
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if {$best eq ""} {
+      puts [format "Clock pin %s across a macro stack from %s: no net on its side nearer than the %.0f um round the stack" \
+        $pin_name [[$driver getInst] getName] [expr {$detour / double($dbu)}]]
+      incr unmoved
+      continue
+    }
+    set best_net [lindex [dict get $tree_nets $best] 0]
+    puts [format "Clock pin %s across a macro stack from %s (%.3f ns, %.0f um round the stack): moved to %s (%.3f ns), %.0f um away" \
+      $pin_name [[$driver getInst] getName] $arrival [expr {$detour / double($dbu)}] $best \
+      [lindex [dict get $tree_nets $best] 5] [expr {$best_distance / double($dbu)}]]
+    $pin disconnect
+    $pin connect $best_net
+    incr moved
+  }
+}
+# Remove the buffers left driving nothing, up their chains.
+set removed 0
+set destroyed [dict create]
+dict for {name entry} $tree_nets {
+  if {[dict exists $destroyed $name]} {
+    continue
+  }
+  set net [lindex $entry 0]
+  while {[llength [clock_pins $net]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    dict set destroyed [$net getName] 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+}
+puts "Clock pins moved off macro-stack crossings: $moved, left: $unmoved, buffers removed: $removed"
+estimate_parasitics -placement
+
 # setup repair
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 detailed_placement
