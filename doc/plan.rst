@@ -200,6 +200,20 @@ tree wires take a buffer every 200 um, from ``sg13g2_buf_2`` to
 ``sg13g2_buf_16``. A buffer every 100 um put so many buffers on the trunk
 to the register leaves that their arrival grew late.
 
+The SRAMs block Metal1 to Metal4, and the grid's Metal5 straps cross them,
+so no vertical clock wire passes over a macro: a branch that the builder
+draws straight across a macro stack is routed round the end of the column,
+hundreds of micrometres longer, by a detour that the placement estimate
+does not see and whose length changes with the congestion at the column's
+end. After the builder, each clock pin whose driver lies across a stack
+moves to the nearest clock net on its own side that is nearer than the
+path round the stack: a net of the same gated tree, whose driver's clock
+arrives within 0.08 ns of the old driver's at slow, with fewer than 8 pins
+and outside the pin's own subtree. Buffers left driving nothing are
+removed. ``scripts/clock_spread.tcl`` routes a clock tree database
+globally and prints the arrival spread that the detours leave; the figures
+of the change are in ``runs/r09_crossings.rst``.
+
 The tree reaches each SRAM through a chain of delay buffers that balances
 it against the registers. After a first setup repair, an SRAM whose read
 path has less setup slack than its inputs is clocked early by half the

@@ -240,10 +240,21 @@ the record that describes them.
      - 39,342
      - 1,161,285
      - ``r08_closure.rst``
+   * - r09 room for 14 diodes on wide registers, from a clean clone
+     - a1e0c16 (stages through the clock tree from 50f79e8)
+     - detailed route (stopped for r10)
+     - -0.482 after the repair
+     - -15.069
+     - +0.039
+     - 0
+     - --
+     - --
+     - --
+     - ``r09_crossings.rst``
 
 Runs r03, r04, r05b, r06b, r06c, r07c, r08 and r08d give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
-r08b and r08c the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
+r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).

@@ -94,17 +94,18 @@ check_bad_odb() {
   rm -f "$work/$name.odb"
 }
 
-# Check one floorplan rule on a bad database
+# Check one floorplan rule on a bad database. The check reads the starting
+# utilization from the floorplan database beside the placed one, which the
+# bad database in the work folder does not have.
+start_odb=$(dirname "$good_odb")/2_floorplan.odb
 floorplan_case() {
-  check_bad_odb "$1" floorplan_good "^PASS  $2" "^FAIL  $2" floorplan_check
+  check_bad_odb "$1" floorplan_good "^PASS  $2" "^FAIL  $2" floorplan_check CHEBBA_START_ODB="$start_odb"
 }
 
 # floorplan check
 check floorplan_good pass "all rules passed" floorplan_check CHEBBA_ODB="$good_odb"
 check floorplan_no_database fail "does not exist" floorplan_check CHEBBA_ODB="$work/missing.odb"
-# Starting utilization is read from the floorplan database beside the
-# placed one, so this case adds the area there.
-start_odb=$(dirname "$good_odb")/2_floorplan.odb
+# This case adds the area to the floorplan database.
 placed_odb=$good_odb
 good_odb=$start_odb
 if mutate_odb extra_area; then

@@ -145,6 +145,7 @@ the latest stage under `build/flow`.
 | `scripts/correlation.tcl` | Setup slack of the 100 worst endpoints at slow, global route against the extracted wires, and the resistance and capacitance of each net on the worst paths |
 | `scripts/region_density.tcl` | Standard-cell density of the west strip, both lane channels and the thirds of the logic column |
 | `scripts/register_fanout.tcl` | Loads of every register, counted through buffers and inverters, against the limit of 24 (the reset synchronizer is outside the rule) |
+| `scripts/clock_spread.tcl` | Clock arrival about the mean at slow after a global route of a clock tree database with the route stage's settings: the spread, the pins beyond 0.4 ns, and the ingress and event output registers; an estimate for judging a tree before routing, with no rule of its own |
 | `scripts/clock_report.tcl` | Clock insertion delay and skew of flip-flops, buffer macros and table macros at the slow and fast corners, and utilization |
 | `scripts/scan_shift_sim.sh` | Shifts two patterns through every scan chain of a netlist and checks them at `scan_out` after exactly the chain length |
 | `scripts/xcheck_sim.sh` | Four-state Icarus simulation of the RTL and a netlist from an all-unknown start: after reset `trk_in_ready` and `res_valid` must be known and `res_data` must hold 0 until the first result |
