@@ -37,7 +37,7 @@ Inside the block, Metal1 rails follow the rows and join the TopMetal1
 straps (4 um wide, 60 um pitch). Metal5 straps (1.8 um wide, 37.8 um pitch)
 run under them. Each SRAM has its own Metal5 straps (2 um wide, 30 um
 pitch) across its Metal4 supply pins. Sign-off measured a static drop of
-1.23 mV (0.103%) on VDD and 0.93 mV (0.078%) on VSS in run r08.
+0.99 mV (0.083%) on VDD and 0.92 mV (0.076%) on VSS in run r10.
 
 Clock
 -----
@@ -49,8 +49,8 @@ below, and your tree must balance the block's ``clk`` pin against it.
 ==============================  ===============  ===============
 Corner                          Insertion delay  Run
 ==============================  ===============  ===============
-Slow (1.08 V, 125 C)            2.243 ns         r08 
-Fast (1.32 V, -40 C)            0.990 ns         r08 
+Slow (1.08 V, 125 C)            2.309 ns         r10
+Fast (1.32 V, -40 C)            1.022 ns         r10
 ==============================  ===============  ===============
 
 Timing budgets
@@ -69,7 +69,7 @@ Interface       Input delay     Output delay     Load and driver
 ``scan_*``      10 ns at 40 ns  10 ns at 40 ns   20 fF, scan shift only
 ==============  ==============  ===============  ===================================
 
-The worst slack at each interface in run r08 is given below, for setup
+The worst slack at each interface in run r10 is given below, for setup
 at the slow corner and hold at the fast corner. It comes from
 ``scripts/interface_report.tcl`` (``make interface-report``) on the final
 database, which times one nominal extraction of the routed wires with the
@@ -78,11 +78,11 @@ capacitance scaled for each corner as sign-off scales it.
 ==================  ===========  ==========
 Interface           Setup slow   Hold fast
 ==================  ===========  ==========
-``trk_in_*`` in     0.350 ns     0.088 ns
-``trk_in_ready``    3.445 ns     0.266 ns
-``res_*``           2.751 ns     0.163 ns
-``evt_in``          2.263 ns     0.171 ns
-``evt_out``         3.278 ns     0.114 ns
+``trk_in_*`` in     0.427 ns     0.056 ns
+``trk_in_ready``    3.482 ns     0.252 ns
+``res_*``           2.762 ns     0.132 ns
+``evt_in``          2.300 ns     0.094 ns
+``evt_out``         3.355 ns     0.078 ns
 ==================  ===========  ==========
 
 Reset
@@ -109,8 +109,8 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. In run r08 chains 0 to 4 hold 665 flip-flops and chains 5 to 7
-hold 664, with every register clone on a chain. ``test_mode`` hands the
+25 MHz. In run r10 chains 0 to 5 hold 681 flip-flops and chains 6 and 7
+hold 680, with every register clone on a chain. ``test_mode`` hands the
 flip-flops' resets to ``rst_n`` directly.
 Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
 to its capture: the scan shift constraints give them no budget, and sign-off

@@ -251,8 +251,19 @@ the record that describes them.
      - --
      - --
      - ``r09_crossings.rst``
+   * - r10 clock tree clear of the macro stacks, from a clean clone
+     - bb6d0bd (7d966a6 from the route stage)
+     - GDS, full sign-off run (SIGNOFF FAIL on the record alone; SIGNOFF PASS with --record)
+     - +0.104
+     - 0.000
+     - +0.052
+     - 0
+     - DRC and LVS pass
+     - 38,903
+     - 1,155,698
+     - ``r10_closure.rst``
 
-Runs r03, r04, r05b, r06b, r06c, r07c, r08 and r08d give sign-off's figures;
+Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

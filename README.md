@@ -10,46 +10,44 @@ through in two register stages. The block is hardened flat in IHP SG13G2 at
 133 MHz (7.5 ns) with one clock, full scan and clock gating, about 39,000
 placed standard cells and six SRAM macros.
 
-The block is **not signed off**, and release 1.0 is not declared. The
-best routed database is run r08's: a clean clone of commit 62513c7 built
-from synthesis in an empty folder through the clock tree stage, and a
-clean clone of commit b1b7f41 from the route stage on, in the same folder
-(the earlier stages have the same inputs in both commits). In
-`make signoff` the sign-off command gave SIGNOFF FAIL with 28 checks
-passing, failing only `record`, because `runs/signoff.csv` still held run
-r07c's figures (endpoints under exceptions, power and wire length moved
-beyond their bands). A second run of the sign-off command on the same
-database with `--record` gave **SIGNOFF PASS** (28 checks passed) and
-wrote `runs/signoff.csv`. Setup is met (+0.112 ns at slow), hold is met
-at every corner (+0.051 ns at fast), port skew passes in both modes
-(0.438 ns in mission mode at slow against 0.5 ns, 0.734 ns in scan shift
+The block is **not yet declared signed off**, and release 1.0 is not
+yet declared. Run r10 is a clean clone of commit bb6d0bd, built by
+`make signoff` from synthesis in an empty folder (the clone was
+fast-forwarded to commit 7d966a6 during its route stage; no stage input
+differs between the two). In it the sign-off command gave SIGNOFF FAIL
+with 28 checks passing and only `record` failing: `runs/signoff.csv` still
+held run r08's figures, and r10's 499 register clones (r08: 370) took the
+timed endpoints (30,087) and the endpoints under exceptions (1,415) beyond
+their 2% bands. A second run of the sign-off command on the same database
+with `--record` gave **SIGNOFF PASS** (28 checks passed) and wrote
+`runs/signoff.csv`. Setup is met (+0.104 ns at slow), hold is met at
+every corner (+0.052 ns at fast), port skew passes in both modes
+(0.398 ns in mission mode at slow against 0.5 ns, 0.412 ns in scan shift
 against 1.2 ns), and DRC with the kit's deck, LVS, routing, antennas,
 equivalence, gate-level simulation, electrical limits, power and IR pass.
-The block is not declared signed off because:
+Every own script passes on r10's database: hand-off views, stage report,
+interface report, scan shift simulation, X check, register fanout (for
+the first time on a routed database: at most 23 loads), clock report,
+floorplan check and region density, and the 49 check tests pass on its
+databases. `signoff/pending` is empty.
 
-- of the project's own scripts, the register fanout check fails on one
-  register, `u_cluster.cl1_sum_q[47]_reg`, with 25 loads: 23 loads, the
-  scan load and one antenna diode added after routing (the sign-off
-  command counts diodes as capacitance, not as fanout; the project's
-  script counts them as loads). The scan shift simulation, X check, stage
-  report, interface report, clock report, floorplan check, region density
-  and hand-off views pass. Run r08d, from a clean clone of commit
-  2068587 (room for one diode on every register), mended that register
-  but routed with one other over: `u_config.cfg_gain_load_q[5]_reg`, 26
-  loads with 13 diodes; its sign-off also failed port skew in mission mode
-  (0.618 ns at slow, against r08's 0.438 ns, cause not yet traced). Commit
-  6686f4a leaves more room on registers whose loads spread over 1000 um;
-  it has been placed, not routed;
+What is still open:
+
+- the record is compared only by a later run: release 1.0 is declared
+  once `make signoff` from a clean checkout of the commit that holds r10's
+  record gives SIGNOFF PASS with every script passing. That run has not
+  been made yet;
 - the route stage does not repeat exactly at a fixed thread count (runs
-  r08, r08b and r08c part at its incremental global route), and run r08b,
-  a clean clone of b1b7f41 from an empty folder, stopped at the route
-  stage's hold floor (mended in commit 180a24b).
+  r08, r08b and r08c part at its incremental global route), so that run
+  will not give r10's database bit for bit; the record check allows 2%
+  on each figure.
 
-Each open item is listed with its figure and cause in `signoff/pending`.
-Details are in [runs/r08_closure.rst](runs/r08_closure.rst), and the stage
-report of the final database in [runs/r08_stages.rst](runs/r08_stages.rst).
+Details are in [runs/r10_closure.rst](runs/r10_closure.rst), the cause of
+r08d's port skew miss and its fix in the clock tree stage in
+[runs/r09_crossings.rst](runs/r09_crossings.rst), and the stage report of
+the final database in [runs/r10_stages.rst](runs/r10_stages.rst).
 
-![Routed layout of run r08](runs/img/r08_6_final.png)
+![Routed layout of run r10](runs/img/r10_6_final.png)
 
 ## RTL freeze
 
@@ -67,20 +65,20 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.112 ns; hold met at every corner, worst +0.051 ns at fast | r08, b1b7f41 (stages through the clock tree from 62513c7) |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.438 ns at slow, 0.294 ns at typical, 0.201 ns at fast (`in_beat1_q[126]`); scan shift 0.734 ns at slow (`rd_layer_q[0]_reg_clone3`); slew 70.4 ps; mean insertion 2.243 ns at slow | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.104 ns; hold met at every corner, worst +0.052 ns at fast | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.398 ns at slow, 0.255 ns at typical, 0.188 ns at fast (`evt1_data_q[5]`); scan shift 0.412 ns at slow (`cb_sum_q[7]`); slew 72.9 ps; mean insertion 2.309 ns at slow | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 34,667 at placement with 370 register and 319 clock-gate clones; 38,752 after the tree, repair and ECO, 59.9% utilization | r08, b1b7f41 (stages through the clock tree from 62513c7) |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 664 to 665, every register clone on a chain; the shift simulation passes on the final netlist | r08, b1b7f41 (stages through the clock tree from 62513c7) |
-| Register fanout after routing | at most 24 loads | 1 register over by one antenna diode: `cl1_sum_q[47]` 25 (23 loads, the scan load and 1 diode) | r08, b1b7f41 (stages through the clock tree from 62513c7) |
-| Power, static IR drop | 3% per rail | 87.75 mW on the workload at typical (clock 31.62 mW); 0.103% (1.23 mV) on VDD and 0.078% (0.93 mV) on VSS | r08, b1b7f41 (stages through the clock tree from 62513c7) |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,947 instances, 39,030 nets, 475 ports compared) | r08, b1b7f41 (stages through the clock tree from 62513c7) |
-| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.339 ns against 0.595 ns, worst SRAM output load 52.6 fF against 64 fF, worst fanout 6 of 8 | r08, b1b7f41 (stages through the clock tree from 62513c7) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; mutants pass | r08, b1b7f41 (stages through the clock tree from 62513c7) |
+| Placed cells | about 31,000 | 34,756 at placement with 499 register and 319 clock-gate clones; 38,903 after the tree, repair and ECO (325 of them antenna diodes), 60% utilization | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 680 to 681, every register clone on a chain; the shift simulation passes on the final netlist | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Register fanout after routing | at most 24 loads | no register over; the most is `rd_packet_early_q[4]` with 23, antenna diodes counted as loads | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Power, static IR drop | 3% per rail | 88.25 mW on the workload at typical (clock 31.32 mW); 0.083% (0.99 mV) on VDD and 0.076% (0.92 mV) on VSS | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,476 instances, 39,155 nets, 475 ports compared) | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.346 ns against 0.595 ns, worst SRAM output load 50.7 fF against 64 fF, worst fanout 8 of 8 | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; mutants pass | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
 
 Run records are in [runs/](runs/index.rst). The specification is in
 [doc/interface.rst](doc/interface.rst), the plan with the floorplan and
@@ -126,7 +124,7 @@ script passes.
 Each stage reads the previous stage's database and runs again only when the
 content of its inputs changes. `THREADS` (default 8) pins the thread count.
 At a fixed count the stages through the clock tree repeat exactly (runs
-r08, r08b and r08c); the route stage does not, since its incremental
+r08, r08b and r08c, and r09 and r10 through placement); the route stage does not, since its incremental
 global route after the slew repair gives different results from run to
 run. `build/` may be a link to a folder elsewhere.
 
