@@ -315,6 +315,13 @@ The pins of each group are spread evenly over their stretch of edge in bit
 order, on Metal2 on the north and south edges and on Metal3 on the west and
 east edges.
 
+The block as built in run r10 (``runs/r10_closure.rst``), north up: the
+four buffer macros in the west column with the two lane channels between
+them, the two table macros on the south edge of the logic column, and the
+TopMetal1 straps of the grid running north to south.
+
+.. image:: ../runs/img/r10_6_final.png
+
 Outline
 ~~~~~~~
 
@@ -367,7 +374,7 @@ Stage              Target                Work
 ``1_synth``        ``make synth``        ORFS synthesis, register names restored
 ``2_floorplan``    ``make floorplan``    One tie cell per tied pin, synthesis buffers removed, scan replacement, core and die, tracks, macros, pins, keep-out rings, pin bands, pass-through registers, power grid
 ``3_place``        ``make place``        Port buffers, global placement, shared tie cells, read registers at the macro pins, clock gate and register cloning, scan chains, electrical and setup repair
-``4_cts``          ``make cts``          Clock tree, macro clocks, long-wire repair, leaf driver upsizing, setup and hold repair
+``4_cts``          ``make cts``          Clock tree, clock pins moved off macro-stack crossings, macro clocks, long-wire repair, leaf driver upsizing, setup and hold repair
 ``5_route``        ``make route``        Global route, macro pin buffers, repair at global route, antenna repair, detailed route, extraction
 ``5_eco``          ``make eco``          First repair round on the extracted wires, routing only the nets that it changed
 ``5_eco2``         ``make eco``          Second round, on the first round's wires

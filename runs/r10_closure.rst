@@ -18,7 +18,7 @@ Stages
 Place: 319 gate clones of 22 gates, 499 register clones in three rounds
 (groups of at most 19 loads), eight chains of 681 (six) and 680 (two)
 flip-flops, -0.345 ns setup (TNS -0.674 ns) at the placement estimate,
-34,756 placed cells; the placement equals run r09's.
+34,756 placed cells; its ``3_place.def`` is byte for byte the same as run r09's.
 
 Clock tree::
 
