@@ -65,7 +65,15 @@ run of the sign-off command on the same database, from a clean clone of
 
     SIGNOFF PASS chebba_pid: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and wrote ``runs/signoff.csv``. Its figures equal the first run's. The
+and wrote ``runs/signoff.csv``. Its figures equal the first run's. A
+third run of the sign-off command on the same database, from a clean clone
+of commit 0f79a34 (which holds that file) without ``--record``, at 8
+cores, compared the figures with it::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS chebba_pid: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The
 ``lock`` check is not applicable because the clones stood outside the
 project's usual place; ``signoff/chebba_pid.limits.toml`` is the
 committed copy of the locked limits.
@@ -130,10 +138,11 @@ r10's placed, clock-tree and final databases. The summary that
 What is still open
 ------------------
 
-- The sign-off verdict of ``make signoff`` is FAIL on ``record`` alone,
-  because the record is written by a run and compared by the next: the
-  figures that r10 wrote are compared only by a later ``make signoff``
-  from a clean checkout of the commit that holds them.
+- The sign-off verdict of ``make signoff`` in r10 is FAIL on ``record``
+  alone, because the record is written by a run and compared by the next.
+  The sign-off command alone passes with the record compared (the third
+  run above), but a whole ``make signoff`` from a clean checkout of the
+  commit that holds r10's record, from synthesis, has not been run.
 - The route stage does not repeat exactly at a fixed thread count (runs
   r08, r08b and r08c part at its incremental global route), so that later
   run will not give r10's database bit for bit; the record check allows 2%

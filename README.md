@@ -20,7 +20,9 @@ held run r08's figures, and r10's 499 register clones (r08: 370) took the
 timed endpoints (30,087) and the endpoints under exceptions (1,415) beyond
 their 2% bands. A second run of the sign-off command on the same database
 with `--record` gave **SIGNOFF PASS** (28 checks passed) and wrote
-`runs/signoff.csv`. Setup is met (+0.104 ns at slow), hold is met at
+`runs/signoff.csv`; a third, from a clean clone of commit 0f79a34 that
+holds that file, gave **SIGNOFF PASS** with 29 checks, the record
+compared. Setup is met (+0.104 ns at slow), hold is met at
 every corner (+0.052 ns at fast), port skew passes in both modes
 (0.398 ns in mission mode at slow against 0.5 ns, 0.412 ns in scan shift
 against 1.2 ns), and DRC with the kit's deck, LVS, routing, antennas,
@@ -33,10 +35,10 @@ databases. `signoff/pending` is empty.
 
 What is still open:
 
-- the record is compared only by a later run: release 1.0 is declared
-  once `make signoff` from a clean checkout of the commit that holds r10's
-  record gives SIGNOFF PASS with every script passing. That run has not
-  been made yet;
+- release 1.0 is declared once one `make signoff`, from synthesis in an
+  empty folder on a clean checkout of a commit that holds r10's record,
+  gives SIGNOFF PASS with every script passing. That run has not been made
+  yet;
 - the route stage does not repeat exactly at a fixed thread count (runs
   r08, r08b and r08c part at its incremental global route), so that run
   will not give r10's database bit for bit; the record check allows 2%
