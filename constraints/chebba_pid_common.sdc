@@ -33,6 +33,23 @@ set_load 0.050 [get_ports res_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# List what the inputs reach, without antenna diodes and without gate inputs
+# where a mode's constant stops the path. The route stage places the diodes,
+# and a diode pin has no check, so an exception bounded to it would reach a
+# different set of pins after each routing. A stopped gate input is no valid
+# endpoint for an exception.
+proc bounded_endpoints {ports} {
+  set diodes {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical * -filter "ref_name == sg13g2_antennanp"]] {
+    dict set diodes [get_full_name $pin] 1
+  }
+  lmap pin [get_fanout -from $ports -endpoints_only -flat] {
+    if {[dict exists $diodes [get_full_name $pin]]} continue
+    if {"combinational" in [lmap edge [get_timing_edges -from $pin] {$edge role}]} continue
+    set pin
+  }
+}
+
 # Give ports their budget where the specification sets one for this mode,
 # and bound them to one period where it sets none.
 proc port_input {ports budget has_budget} {
@@ -42,7 +59,7 @@ proc port_input {ports budget has_budget} {
     set_input_delay {*}$outside -min 0.0 $ports
   } else {
     # These inputs carry nothing that this mode times, so one period keeps them bounded.
-    set_max_delay $clk_period -from $ports
+    set_max_delay $clk_period -from $ports -to [bounded_endpoints $ports]
   }
 }
 proc port_output {ports budget has_budget} {
@@ -92,7 +109,8 @@ if {$sdc_mode eq "scan_shift"} {
 }
 
 # reset
+set reset_endpoints [bounded_endpoints [get_ports rst_n]]
 # rst_n is asynchronous to clk, so bound its assertion to one period instead of a port budget.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_endpoints
 # Skip hold on rst_n because its release reaches the flip-flops through the two-stage synchronizer.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to $reset_endpoints
