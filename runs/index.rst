@@ -262,8 +262,30 @@ the record that describes them.
      - 38,903
      - 1,155,698
      - ``r10_closure.rst``
+   * - r11 make signoff of the commit that declared release 1.0, from a clean clone
+     - 6888069
+     - GDS, full sign-off run (SIGNOFF FAIL on the record alone)
+     - +0.108
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 38,891
+     - 1,155,502
+     - ``r11_release.rst``
+   * - r12 the same as r11, side by side with it
+     - 6888069
+     - GDS, full sign-off run (SIGNOFF FAIL on the record alone)
+     - +0.115
+     - 0.000
+     - +0.042
+     - 0
+     - DRC and LVS pass
+     - 38,870
+     - 1,155,193
+     - ``r11_release.rst``
 
-Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 give sign-off's figures;
+Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10, r11 and r12 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

@@ -12,17 +12,27 @@ placed standard cells and six SRAM macros.
 
 ## Release 1.0
 
-**Release 1.0 is the commit that first carries this section** (tag
-`release-1.0`). Its RTL is the frozen RTL of commit 3e18849, and its stage
-inputs (flow settings, stage scripts, constraints) are those of run r10,
-commit bb6d0bd; the commits since changed checks, records and documents
-only. The figures in the table below are run r10's, from a clean clone of
-bb6d0bd built by `make signoff` from synthesis in an empty folder.
+Release 1.0 is **not declared**. Commit 6888069 declared it ahead of its
+own `make signoff`, and both runs of that commit from clean checkouts (r11
+and r12, in [runs/r11_release.rst](runs/r11_release.rst)) gave SIGNOFF
+FAIL with 28 checks passing and only `record` failing. The count of
+endpoints under timing exceptions took in antenna diode pins, whose number
+follows each routing (1,389 and 1,397 against the 1,415 recorded from run
+r10), and the record check holds that count to within 0.02. Commit 3210944
+bounds those exceptions to named endpoints without the diodes.
+The sign-off command with `--record` on r11's database, from a clean clone
+of 3210944, gave **SIGNOFF PASS** with 28 checks and wrote
+`runs/signoff.csv` (1,260 endpoints under exceptions, none of them a
+diode).
+Release 1.0 is declared once `make signoff`, from synthesis in an empty
+folder on a clean checkout that holds this record, gives SIGNOFF PASS with
+every script passing. That run has not been made yet.
 
-Its sign-off is `make signoff` from synthesis in an empty folder on a
-clean checkout of this commit. That run and a second one like it are
-recorded in `runs/` with their verdicts in the commit that follows; until
-that record lands, the release rests on run r10 below.
+The RTL is the frozen RTL of commit 3e18849. The figures in the table
+below are run r10's, from a clean clone of bb6d0bd built by `make signoff`
+from synthesis in an empty folder; r11 and r12 built the same stage inputs
+and give figures within the record check's bands of them (setup +0.108 and +0.115 ns, hold
++0.051 and +0.042 ns at fast, power 88.17 and 88.10 mW).
 
 What run r10 closed:
 
@@ -49,9 +59,12 @@ What run r10 closed:
 What is open:
 
 - The route stage does not repeat exactly at a fixed thread count (runs
-  r08, r08b and r08c part at its incremental global route), so a rebuild
-  does not give r10's database bit for bit; the record check allows 2% on
-  each figure (slack: 2% of the period).
+  r08, r08b and r08c part at its incremental global route, and r11 and
+  r12 at its first setup repair), so a rebuild does not give the same
+  database bit for bit; the record check allows 2% on the figures that
+  follow the routing (slack: 2% of the period).
+- In r12 the register `u_buffer.rd_step_q_reg_clone3` has 24 loads,
+  exactly at the limit of 24 (r10 and r11: at most 23).
 - Seven clock pins still sit across a macro stack from their driver
   (three `packet_clk_clone1` registers and four leaf buffers), for want of
   a nearer clock net with a matching arrival; no limit fails on them in
