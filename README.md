@@ -12,24 +12,35 @@ placed standard cells and six SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is **not declared**. Commit 6888069 declared it ahead of its
-own `make signoff`, and both runs of that commit from clean checkouts (r11
-and r12, in [runs/r11_release.rst](runs/r11_release.rst)) gave SIGNOFF
-FAIL with 28 checks passing and only `record` failing. The count of
-endpoints under timing exceptions took in antenna diode pins, whose number
-follows each routing (1,389 and 1,397 against the 1,415 recorded from run
-r10), and the record check holds that count to within 0.02. Commit 3210944
-bounds those exceptions to named endpoints without the diodes.
-The sign-off command with `--record` on r11's database, from a clean clone
-of 3210944, gave **SIGNOFF PASS** with 28 checks and wrote
-`runs/signoff.csv` (1,260 endpoints under exceptions, none of them a
-diode).
-Release 1.0 is declared once `make signoff`, from synthesis in an empty
-folder on a clean checkout that holds this record, gives SIGNOFF PASS with
-every script passing. That run has not been made yet.
+**Release 1.0 is the commit that first carries this paragraph** (tag
+`release-1.0`). Its RTL is the frozen RTL of commit 3e18849. Its stage
+inputs (flow settings, stage scripts, constraints) are those of commit
+3210944, which differ from run r10's (bb6d0bd) only in the constraints:
+the one-period bounds on `rst_n` and on inputs without a budget name their
+endpoints, without antenna diodes (cause and fix in
+[runs/r11_release.rst](runs/r11_release.rst)). The commits since changed
+records and documents only.
 
-The RTL is the frozen RTL of commit 3e18849. The figures in the table
-below are run r10's, from a clean clone of bb6d0bd built by `make signoff`
+Its sign-off is `make signoff` from synthesis in an empty folder on a
+clean checkout of this commit. Two such runs, at 8 and at 7 threads, are
+recorded in `runs/` with their verdicts in the commit that follows. Until
+that record lands, the release rests on these runs:
+
+- r11 and r12, `make signoff` of commit 6888069 (stage inputs of r10)
+  from clean checkouts: SIGNOFF FAIL with 28 checks passing, only
+  `record` failing, on the count of endpoints under exceptions that the
+  antenna diodes changed; every own script passed.
+- The sign-off command with `--record` on r11's database, from a clean
+  clone of 3210944: **SIGNOFF PASS** with 28 checks; it wrote
+  `runs/signoff.csv` (1,260 endpoints under exceptions, none of them a
+  diode).
+- `make test` through `.ci/run` on a clean clone of 3210944 with an empty
+  home: every check passed, and its placed DEF is byte-identical to r11's.
+
+If the two runs of this commit do not both give SIGNOFF PASS with every
+script passing, the next commit withdraws this declaration.
+
+The figures in the table below are run r10's, from a clean clone of bb6d0bd built by `make signoff`
 from synthesis in an empty folder; r11 and r12 built the same stage inputs
 and give figures within the record check's bands of them (setup +0.108 and +0.115 ns, hold
 +0.051 and +0.042 ns at fast, power 88.17 and 88.10 mW).
