@@ -284,8 +284,30 @@ the record that describes them.
      - 38,870
      - 1,155,193
      - ``r11_release.rst``
+   * - r13 make signoff of the release commit, from a clean clone, 8 threads (the closing run)
+     - 17e2266
+     - GDS, full sign-off run (SIGNOFF PASS)
+     - +0.105
+     - 0.000
+     - +0.039
+     - 0
+     - DRC and LVS pass
+     - 38,864
+     - 1,155,139
+     - ``r13_release.rst``
+   * - r14 the same as r13 at 7 threads, side by side with it
+     - 17e2266
+     - GDS, full sign-off run (SIGNOFF PASS)
+     - +0.101
+     - 0.000
+     - +0.035
+     - 0
+     - DRC and LVS pass
+     - 38,844
+     - 1,155,050
+     - ``r13_release.rst``
 
-Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10, r11 and r12 give sign-off's figures;
+Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 to r14 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

@@ -12,87 +12,86 @@ placed standard cells and six SRAM macros.
 
 ## Release 1.0
 
-**Release 1.0 is the commit that first carries this paragraph** (tag
-`release-1.0`). Its RTL is the frozen RTL of commit 3e18849. Its stage
-inputs (flow settings, stage scripts, constraints) are those of commit
-3210944, which differ from run r10's (bb6d0bd) only in the constraints:
-the one-period bounds on `rst_n` and on inputs without a budget name their
-endpoints, without antenna diodes (cause and fix in
-[runs/r11_release.rst](runs/r11_release.rst)). The commits since changed
-records and documents only.
+**Release 1.0 is commit 17e2266** (tag `release-1.0`), the commit that
+first declared it. Its RTL is the frozen RTL of commit 3e18849, and its
+stage inputs (flow settings, stage scripts, constraints) are those of
+commit 3210944. The commits since 17e2266 add run records, the sign-off record
+(`runs/signoff.csv`) and documents only.
 
-Its sign-off is `make signoff` from synthesis in an empty folder on a
-clean checkout of this commit. Two such runs, at 8 and at 7 threads, are
-recorded in `runs/` with their verdicts in the commit that follows. Until
-that record lands, the release rests on these runs:
+**The block is signed off.** `make signoff`, from synthesis in an empty
+folder on a clean checkout of 17e2266, gave **SIGNOFF PASS** with 29
+checks passed and the record compared (19 of 19), and every own script
+passed, in both runs of that commit (record in
+[runs/r13_release.rst](runs/r13_release.rst)):
 
-- r11 and r12, `make signoff` of commit 6888069 (stage inputs of r10)
-  from clean checkouts: SIGNOFF FAIL with 28 checks passing, only
-  `record` failing, on the count of endpoints under exceptions that the
-  antenna diodes changed; every own script passed.
-- The sign-off command with `--record` on r11's database, from a clean
-  clone of 3210944: **SIGNOFF PASS** with 28 checks; it wrote
-  `runs/signoff.csv` (1,260 endpoints under exceptions, none of them a
-  diode).
-- `make test` through `.ci/run` on a clean clone of 3210944 with an empty
-  home: every check passed, and its placed DEF is byte-identical to r11's.
+- r13, at 8 threads, the closing run: setup +0.105 ns at slow, hold
+  +0.039 ns at fast.
+- r14, at 7 threads, side by side with r13: setup +0.101 ns, hold
+  +0.035 ns.
 
-If the two runs of this commit do not both give SIGNOFF PASS with every
-script passing, the next commit withdraws this declaration.
+The sign-off command with `--record` on r13's database gave SIGNOFF PASS
+(28 checks) and wrote `runs/signoff.csv`, so later checkouts compare
+against r13's figures. With `--release`, the command's release bars under
+which nothing may be open, it gave SIGNOFF PASS with 29 checks on the same
+database; under those bars its DRC leaves out the kit's extra rules,
+which passed in both `make signoff` runs.
 
-The figures in the table below are run r10's, from a clean clone of bb6d0bd built by `make signoff`
-from synthesis in an empty folder; r11 and r12 built the same stage inputs
-and give figures within the record check's bands of them (setup +0.108 and +0.115 ns, hold
-+0.051 and +0.042 ns at fast, power 88.17 and 88.10 mW).
+What is closed:
 
-What run r10 closed:
-
-- The sign-off command on r10's database, from a clean clone of commit
-  0f79a34 with the record compared, gave **SIGNOFF PASS** with 29 checks
-  passed. In r10's own `make signoff` it gave SIGNOFF FAIL on `record`
-  alone, since `runs/signoff.csv` then held run r08's figures and r10's
-  499 register clones (r08: 370) took the timed endpoints and the
-  endpoints under exceptions beyond their 2% bands; a run with `--record`
-  on the same database gave SIGNOFF PASS (28 checks) and wrote
-  `runs/signoff.csv`.
-- Setup is met (+0.104 ns at slow), hold is met at every corner
-  (+0.052 ns at fast), port skew passes in both modes (0.398 ns in
-  mission mode at slow against 0.5 ns, 0.412 ns in scan shift against
-  1.2 ns), and DRC with the kit's deck, LVS, routing, antennas,
-  equivalence, gate-level simulation, electrical limits, power and IR
-  pass.
-- Every own script passes on r10's database: hand-off views, stage
-  report, interface report, scan shift simulation, X check, register
+- Setup is met at slow and hold at every corner, at sign-off's extraction;
+  port skew passes in both modes (0.366 ns in mission mode at slow against
+  0.5 ns, 0.391 ns in scan shift against 1.2 ns), and clock-pin slew is
+  79.7 ps against 150 ps (r13).
+- DRC with the kit's deck, LVS, routing, antennas, equivalence,
+  gate-level simulation, electrical limits, power and IR drop pass (r13,
+  r14).
+- Every own script passes on r13's and r14's databases: hand-off views,
+  stage report, interface report, scan shift simulation, X check, register
   fanout (at most 23 loads), clock report, floorplan check and region
-  density, and the 49 check tests pass on its databases.
+  density, and the 49 check tests.
 - `signoff/pending` is empty: no check is waived.
+- The endpoints under timing exceptions no longer follow the routing
+  (1,260 in r11's record run, r13 and r14): the bounds on `rst_n` and on
+  inputs without a budget name their endpoints, without antenna diodes
+  ([runs/r11_release.rst](runs/r11_release.rst)).
 
 What is open:
 
-- The route stage does not repeat exactly at a fixed thread count (runs
-  r08, r08b and r08c part at its incremental global route, and r11 and
-  r12 at its first setup repair), so a rebuild does not give the same
-  database bit for bit; the record check allows 2% on the figures that
-  follow the routing (slack: 2% of the period).
-- In r12 the register `u_buffer.rd_step_q_reg_clone3` has 24 loads,
-  exactly at the limit of 24 (r10 and r11: at most 23).
+- The route stage does not repeat exactly at a fixed thread count: r11,
+  r12 and r13, all at 8 threads, give three different databases (r13
+  parts from r11 at the design repair after the first global route, r12
+  at the setup repair). The record check allows 2% on the figures that
+  follow the routing (slack: 2% of the period), and r13 and r14 fall
+  within it.
+- The ECO's last hold figure (+0.050 ns) is above sign-off's at fast in
+  r13 and r14 (+0.039 and +0.035 ns), whose worst hold paths are
+  `evt_in` inputs; the two figures were not compared path by path.
+- Register fanout has one load of margin: at most 23 loads in r13 and
+  r14, but 24, at the limit, in r12 (`rd_step_q_reg_clone3`).
 - Seven clock pins still sit across a macro stack from their driver
   (three `packet_clk_clone1` registers and four leaf buffers), for want of
-  a nearer clock net with a matching arrival; no limit fails on them in
-  r10.
+  a nearer clock net with a matching arrival; no limit fails on them.
 - The placed cell count stands above the specification's "about
   31,000": 34,756 at placement, of them 499 register and 319 clock-gate
-  clones, and 38,903 in r10's final database after the clock tree, the
-  repairs, the ECO and 325 antenna diodes (stages in
-  [runs/r10_closure.rst](runs/r10_closure.rst), the kinds of cell added
-  after placement in [runs/r05_cells.rst](runs/r05_cells.rst)).
+  clones, and 38,864 in r13's final database after the clock tree, the
+  repairs, the ECO and 312 antenna diodes (the kinds of cell added after
+  placement in [runs/r05_cells.rst](runs/r05_cells.rst)).
+- The kit's metal density rules were not run: the GDS carries filler
+  cells but no metal fill, and the sign-off command notes "density was
+  not checked" on every run. The integration notes leave fill to the chip.
+- The sign-off command's `lock` check was not applicable in r13 and r14,
+  whose clean clones stood outside the project's usual place, where the
+  locked limits are found; in that place `signoff lock` on the same limits
+  file gave LOCK PASS.
 
-Details are in [runs/r10_closure.rst](runs/r10_closure.rst), the cause of
-r08d's port skew miss and its fix in the clock tree stage in
-[runs/r09_crossings.rst](runs/r09_crossings.rst), and the stage report of
-the final database in [runs/r10_stages.rst](runs/r10_stages.rst).
+The stage report of the closing run is in
+[runs/r13_stages.rst](runs/r13_stages.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), and the closure work that led
+here in [runs/r10_closure.rst](runs/r10_closure.rst),
+[runs/r09_crossings.rst](runs/r09_crossings.rst) and
+[runs/r11_release.rst](runs/r11_release.rst).
 
-![Routed layout of run r10](runs/img/r10_6_final.png)
+![Routed layout of run r13](runs/img/r13_6_final.png)
 
 ## RTL freeze
 
@@ -110,20 +109,20 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.104 ns; hold met at every corner, worst +0.052 ns at fast | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.398 ns at slow, 0.255 ns at typical, 0.188 ns at fast (`evt1_data_q[5]`); scan shift 0.412 ns at slow (`cb_sum_q[7]`); slew 72.9 ps; mean insertion 2.309 ns at slow | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.105 ns; hold met at every corner, worst +0.039 ns at fast | r13, 17e2266 |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.366 ns at slow, 0.232 ns at typical, 0.171 ns at fast (`evt1_data_q[5]`); scan shift 0.391 ns at slow (`cb_sum_q[7]`); slew 79.7 ps; mean insertion 2.299 ns at slow | r13, 17e2266 |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 34,756 at placement with 499 register and 319 clock-gate clones; 38,903 after the tree, repair and ECO (325 of them antenna diodes), 60% utilization | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 680 to 681, every register clone on a chain; the shift simulation passes on the final netlist | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
-| Register fanout after routing | at most 24 loads | no register over; the most is `rd_packet_early_q[4]` with 23, antenna diodes counted as loads | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
-| Power, static IR drop | 3% per rail | 88.25 mW on the workload at typical (clock 31.32 mW); 0.083% (0.99 mV) on VDD and 0.076% (0.92 mV) on VSS | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,476 instances, 39,155 nets, 475 ports compared) | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
-| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.346 ns against 0.595 ns, worst SRAM output load 50.7 fF against 64 fF, worst fanout 8 of 8 | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; mutants pass | r10, bb6d0bd (7d966a6 from the route stage, same stage inputs) |
+| Placed cells | about 31,000 | 34,756 at placement with 499 register and 319 clock-gate clones; 38,864 after the tree, repair and ECO (312 of them antenna diodes), 60% utilization | r13, 17e2266 |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 680 to 681, every register clone on a chain; the shift simulation passes on the final netlist | r13, 17e2266 |
+| Register fanout after routing | at most 24 loads | no register over; the most is `rd_packet_early_q[4]` with 23, antenna diodes counted as loads | r13, 17e2266 |
+| Power, static IR drop | 3% per rail | 88.12 mW on the workload at typical (clock 31.36 mW); 0.084% (1.00 mV) on VDD and 0.083% (0.99 mV) on VSS | r13, 17e2266 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,483 instances, 39,129 nets, 475 ports compared) | r13, 17e2266 |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.321 ns against 0.595 ns, worst SRAM output load 54.0 fF against 64 fF, worst fanout 8 of 8 | r13, 17e2266 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; mutants pass | r13, 17e2266 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
 [doc/interface.rst](doc/interface.rst), the plan with the floorplan and
@@ -169,9 +168,9 @@ script passes.
 Each stage reads the previous stage's database and runs again only when the
 content of its inputs changes. `THREADS` (default 8) pins the thread count.
 At a fixed count the stages through the clock tree repeat exactly (runs
-r08, r08b and r08c, and r09 and r10 through placement); the route stage does not, since its incremental
-global route after the slew repair gives different results from run to
-run. `build/` may be a link to a folder elsewhere.
+r08, r08b and r08c, and r09 to r14 through placement); the route stage
+does not: its repairs at global route give different results from run to
+run (r08 against r08b and r08c, and r11 against r12 and r13). `build/` may be a link to a folder elsewhere.
 
 ## Own checks
 
