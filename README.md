@@ -18,7 +18,8 @@ stage inputs (flow settings, stage scripts, constraints) are those of
 commit 3210944. The commits since 17e2266 add run records, the sign-off record
 (`runs/signoff.csv`) and documents only.
 
-**The block is signed off.** `make signoff`, from synthesis in an empty
+**The block is signed off on the databases of runs r13 and r14 only.**
+`make signoff`, from synthesis in an empty
 folder on a clean checkout of 17e2266, gave **SIGNOFF PASS** with 29
 checks passed and the record compared (19 of 19), and every own script
 passed, in both runs of that commit (record in
@@ -36,6 +37,20 @@ which nothing may be open, it gave SIGNOFF PASS with 29 checks on the same
 database; under those bars its DRC leaves out the kit's extra rules,
 which passed in both `make signoff` runs.
 
+**Release 1.0 does not meet the fanout rule on every build.** A further
+clean build of 2b40af7 (the stage inputs of 17e2266) at 8 threads, made
+outside the numbered runs and not kept here, gave SIGNOFF PASS with 30
+checks (setup +0.109 ns at slow, hold +0.048 ns at fast, 88.15 mW,
+38,856 cells), but its `make signoff` failed on the register fanout
+script alone. `u_buffer.rd_layer_q[0]_reg_clone19` drives 25 loads
+against the limit of 24: 19 logic loads, the scan input of
+`rd_layer_q[0]_reg_clone23` and 5 antenna diodes (`ANTENNA_279` to
+`ANTENNA_283`), where the place stage had left room for 4 diodes at that
+span. Each build of the commit routes differently (see below), so the
+fanout rule held on r12 (24 loads), r13 and r14 (23) and failed on this
+build. The statement that every own script passes is true of r13 and r14
+only, and a new build of 17e2266 is not certain to pass `make signoff`.
+
 What is closed:
 
 - Setup is met at slow and hold at every corner, at sign-off's extraction;
@@ -45,7 +60,8 @@ What is closed:
 - DRC with the kit's deck, LVS, routing, antennas, equivalence,
   gate-level simulation, electrical limits, power and IR drop pass (r13,
   r14).
-- Every own script passes on r13's and r14's databases: hand-off views,
+- Every own script passes on r13's and r14's databases (not on every
+  build of the commit, see above): hand-off views,
   stage report, interface report, scan shift simulation, X check, register
   fanout (at most 23 loads), clock report, floorplan check and region
   density, and the 49 check tests.
