@@ -1,6 +1,8 @@
 # Chebba-PID register cloning
 
-set clone_limit 24
+# The requirements allow 24 loads after routing. Cloning aims at 22, so that
+# one more antenna diode than the budget below foresees leaves the rule met.
+set clone_limit 22
 set clone_file $flow_dir/reports/3_clones.csv
 
 # Return true for a cell that passes its input on unchanged or inverted.
@@ -102,9 +104,9 @@ proc diode_room {span} {
     return 14
   }
   if {$span > 400.0} {
-    return 4
+    return 5
   }
-  return 1
+  return 2
 }
 
 # Return the net at the top of a buffer tree, and every net of the tree
@@ -227,9 +229,14 @@ proc check_register_loads {limit} {
 # routing), so under 400 um one load is held back too. In run r08d
 # u_config.cfg_gain_load_q[5]_reg, 12 clock-gate enables and the scan load
 # over 1,239 um, got 13 diodes (two or three beside each far enable pin),
-# so over 1000 um 14 loads are held back. A register is
-# therefore cloned when its loads, its scan load and the diode room of its
-# span exceed the limit, and its groups are sized to leave that room.
+# so over 1000 um 14 loads are held back. On the routed databases of runs
+# r10 to r14, registers with 12 loads or more had at most 2 diodes below
+# 400 um and at most 4 from 400 to 1000 um, and a later build of the r13
+# commit put 5 on u_buffer.rd_layer_q[0]_reg_clone19 (19 loads, the scan
+# load and 5 diodes, 25 in all). The room is therefore 2 loads below
+# 400 um and 5 up to 1000 um. A register is cloned when its loads, its scan
+# load and the diode room of its span exceed the limit, and its groups are
+# sized to leave that room.
 set scan_load 1
 foreach inst [rule_registers] {
   set pin [$inst findITerm SCD]
@@ -239,7 +246,7 @@ foreach inst [rule_registers] {
     break
   }
 }
-set diode_room 4
+set diode_room 5
 set group_limit [expr {$clone_limit - $scan_load - $diode_room}]
 
 # clone rounds
@@ -353,13 +360,16 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach repeater $repeaters {
       foreach iterm [$repeater getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && $net ne $old_net && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && $net ne $old_net && [$net getSigType] eq "SIGNAL" && $net ni $old_nets} {
           lappend old_nets $net
         }
       }
       odb::dbInst_destroy $repeater
     }
-    foreach net [lsort -unique $old_nets] {
+    # Destroy the nets in the order found, because the database gives their
+    # ids to the next nets created. Sorted by handle, which holds a memory
+    # address, the order and so the ids of later nets changed between runs.
+    foreach net $old_nets {
       odb::dbNet_destroy $net
     }
 

@@ -36,10 +36,11 @@ detailed_placement
 
 # propagated clocks
 # The flow constraints time ports from the mean clock arrival once the tree
-# is built, so they are read again.
+# is built, so they are read again, after the wire estimate that the
+# arrival is measured on.
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 puts "Before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -410,14 +411,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set driver [$driver getInst]
-  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [$driver getMaster] ne $strong_master} {
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [$driver getMaster] ne $strong_master
+      && $driver ni $upsized} {
     lappend upsized $driver
   }
 }
-foreach driver [lsort -unique $upsized] {
+foreach driver $upsized {
   $driver swapMaster $strong_master
 }
-puts "Clock leaf drivers upsized: [llength [lsort -unique $upsized]]"
+puts "Clock leaf drivers upsized: [llength $upsized]"
 detailed_placement
 estimate_parasitics -placement
 set channel [open $reports/4_cts_macros.rpt w]

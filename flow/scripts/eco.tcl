@@ -10,8 +10,6 @@ source [file join [file dirname [info script]] load.tcl]
 set eco_in [expr {[info exists ::env(CHEBBA_ECO_IN)] ? $::env(CHEBBA_ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(CHEBBA_ECO_OUT)] ? $::env(CHEBBA_ECO_OUT) : "5_eco"}]
 read_db $flow_dir/$eco_in.odb
-set ::clock_tree_built 1
-read_constraints
 source [file join [file dirname [info script]] rc.tcl]
 set_corner_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -25,6 +23,15 @@ file mkdir $reports
 # The routing stage extracted its wires after writing them. Extraction in
 # this session would alter the wires that the router is given again.
 read_corner_spef $flow_dir/$eco_in.spef
+
+# constraints
+# Read the constraints after the SPEF, because the port budgets refer to the
+# register nearest the mean clock arrival, chosen while the file is read.
+# Read before the SPEF, the choice was made without wire delays, so that
+# the ECO of run r13 took a different reference register from sign-off's
+# and read +0.050 ns of hold where sign-off read +0.039 ns (evt_in[0]).
+set ::clock_tree_built 1
+read_constraints
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "Before the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
@@ -150,14 +157,14 @@ foreach name [lsort -unique $late_ends] {
   set need [expr {max(3, int(ceil(($late_margin - [get_property $pin slack_max]) / $late_step - 1e-6)))}]
   set room [expr {int(floor(([get_property $output slack_max] - $late_output_floor) / $late_step + 1e-6))}]
   lassign [$clock_pin getAvgXY] found x y
-  dict lappend late_sinks [$clock_net getName] [list [get_pins $inst_name/CLK] $x $y $need $room]
+  dict lappend late_sinks [$clock_net getName] [list $inst_name/CLK $x $y $need $room]
 }
 set late_count 0
 set late_stages 0
 dict for {net_name sinks} $late_sinks {
   set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks] * $dbu)}]
   set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks] * $dbu)}]
-  set loads [lmap sink [lsort -unique -index 0 $sinks] {lindex $sink 0}]
+  set loads [lmap sink [lsort -unique -index 0 $sinks] {get_pins [lindex $sink 0]}]
   set stages [expr {min([tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 3}]], \
     [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 4}]])}]
   set chain [concat [lrepeat [expr {$stages - 1}] sg13g2_buf_2] sg13g2_buf_4]

@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] rc.tcl]
 
 # database
 read_db $flow_dir/5_eco2.odb
-set ::clock_tree_built 1
-read_constraints
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 set reports $flow_dir/reports
@@ -89,6 +87,10 @@ puts "GDS: $flow_dir/6_final.gds"
 
 # timing from the routed wires
 extract_corners $flow_dir/6_final.spef
+# Read the constraints after the extraction, which the port budgets'
+# reference register is chosen on.
+set ::clock_tree_built 1
+read_constraints
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -4,8 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 # database
 read_db $flow_dir/4_cts.odb
-set ::clock_tree_built 1
-read_constraints
 source [file join [file dirname [info script]] rc.tcl]
 set_corner_rc
 set_dont_use $dont_use_cells
@@ -128,6 +126,13 @@ if {$failed} {
 }
 write_guides $flow_dir/5_route.guide
 estimate_parasitics -global_routing
+
+# constraints
+# The port budgets refer to the register nearest the mean clock arrival,
+# chosen while the constraints are read, so they are read once the wires
+# of the clock tree have their global route estimate.
+set ::clock_tree_built 1
+read_constraints
 puts "At global route"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
