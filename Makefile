@@ -197,6 +197,19 @@ fanout-report: $(FLOW_DIR)/6_final.odb
 	CHEBBA_ODB=$< CHEBBA_FANOUT_REPORT=$(FLOW_DIR)/reports/6_final_fanout.rpt \
 		$(OPENROAD) scripts/register_fanout.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_fanout.log
 
+# antenna diodes on each register's tree, by span (flow data, not a check)
+.PHONY: diode-census
+diode-census: $(FLOW_DIR)/6_final.odb
+	CHEBBA_ODB=$< CHEBBA_CENSUS_TABLE=$(FLOW_DIR)/reports/6_final_diodes.csv \
+		CHEBBA_CENSUS_REPORT=$(FLOW_DIR)/reports/6_final_diodes.rpt \
+		$(OPENROAD) scripts/diode_census.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_diodes.log
+
+# DEF, netlist and GDS (without time stamps) against another build's flow folder
+.PHONY: compare-builds
+compare-builds: $(FLOW_DIR)/6_final.gds
+	@test -n "$(OTHER)" || { echo "name the other build's flow folder in OTHER"; exit 2; }
+	scripts/compare_builds.py $(FLOW_DIR) $(OTHER)
+
 interface-report: $(FLOW_DIR)/6_final.odb
 	CHEBBA_ODB=$< CHEBBA_INTERFACE_REPORT=$(FLOW_DIR)/reports/6_final_interfaces.rpt \
 		$(OPENROAD) scripts/interface_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_interfaces.log

@@ -39,15 +39,15 @@ Serious
    * - 5
      - A lane channel of 784 x 260 um was to hold 720 gain flip-flops, the read registers, six multipliers, the gain select and the macros' hold cells: about 120,000 um2 or 70% after the clock tree and repair, while the logic column sat near 24%.
      - The gain registers and gain select move to the logic column at the channel mouths, and ``gs`` carries each lane's selected gain into the channel.
-     - Density per floorplan region from ``scripts/region_density.tcl``: on run r13's final database the lane channels hold 54.7% (north) and 55.6% (south) against 43.0 to 51.0% in the logic column. The global-route congestion map of run r13 (``runs/img/r13_congestion.png``) shows no overflow, with the highest usage at the channel mouths.
+     - Density per floorplan region from ``scripts/region_density.tcl``: on run r15's final database the lane channels hold 55.0% (north) and 55.5% (south) against 43.2 to 51.5% in the logic column. The global-route congestion map of run r15 (``runs/img/r15_congestion.png``) shows no overflow, with the highest usage at the channel mouths.
    * - 6
      - A stage budget of 6.5 ns was too generous. At the slow corner 7.5 ns less 0.22 ns of uncertainty, 0.49 ns of clock to output, 0.37 ns of setup and about 0.10 ns of clock variation leaves 6.3 ns derated, or 6.0 ns of library delay.
      - The budget is 6.0 ns, and the spare cycles go to the cluster maximum (``cl3``) and the fraction multiply (``th2``).
-     - Stage report at placement, and on run r13's final database at slow with sign-off's extraction (``runs/r13_stages.rst``): every stage has endpoints and meets setup; the worst are ``rd`` +0.105 ns, ``th1`` +0.175 ns and ``cl2`` +0.311 ns.
+     - Stage report at placement, and on run r15's final database at slow with sign-off's extraction (``runs/r15_stages.rst``): every stage has endpoints and meets setup; the worst are ``rd`` +0.129 ns, ``cl2`` +0.273 ns and ``in`` +0.382 ns.
    * - 7
      - The core was sized from the area before scan replacement. About 4,000 flip-flops grow by 14.5 um2 each, which adds about 58,000 um2 after sizing and takes placement to about 56%.
      - The 52% is taken on the netlist after scan replacement.
-     - The floorplan check in CI reads the starting utilization on the netlist as it enters placement, after scan replacement (the floorplan database beside the placed one), and prints the placed utilization beside it (51.8% and 54.2% in run r13). Its test case adds 3% of cell area to the floorplan database and sees the rule fail.
+     - The floorplan check in CI reads the starting utilization on the netlist as it enters placement, after scan replacement (the floorplan database beside the placed one), and prints the placed utilization beside it (51.8% and 54.4% in run r15). Its test case adds 3% of cell area to the floorplan database and sees the rule fail.
    * - 8
      - A reset of the block alone clears the gain and threshold registers while the tables keep their contents. The next tracklets are processed at once, with zero gains and a zero trigger threshold, so every track is flagged and the decision unit takes the results as valid. Packets still in the buffer are lost without notice.
      - Gain and threshold registers have no reset, so a reset keeps the applied configuration. The interface document states this and that buffered packets must be sent again.
@@ -87,8 +87,8 @@ Minor
    * - 14
      - A per-lane copy of a binary select drives 30 mux pins, over the library's fanout limit of 8 per net.
      - Both limits are stated: 8 per net and 24 loads per register. Selects that reach all lanes are cloned from placed timing, and the reset network is a buffered tree outside the register rule.
-     - The project's fanout script on run r13's final database, counting antenna diodes as loads: no register is over, the most is ``rd_packet_early_q[4]`` with 23 loads. The sign-off electrical check on r13 finds no standard-cell pin over Liberty's fanout, slew or capacitance limits (worst fanout 8 of 8).
+     - The project's fanout script on run r15's final database, counting antenna diodes as loads: no register is over, the most is ``rd_part_q_reg_clone3`` with 19 loads (register cloning aims at 22 with room for antenna diodes, ``runs/r15_release.rst``). The sign-off electrical check on r15 finds no standard-cell pin over Liberty's fanout, slew or capacitance limits (worst fanout 8 of 8).
    * - 15
      - Data-in hold on the 256x64 macros is about 1.05 ns at the slow corner, not 0.85 ns, and one delay cell gives about 0.71 ns early-derated.
      - About two delay cells per data pin, counted in the channel area.
-     - Sign-off timing of run r13's routed database: hold is met at every corner of both modes (worst +0.039 ns at fast, on the input ``evt_in[0]``), the macros' data inputs included. The clock tree stage clocks the 256x64 macros early where their read path has less slack than their inputs (``reports/4_cts_macros.rpt`` of the run), which widens their input hold window.
+     - Sign-off timing of run r15's routed database: hold is met at every corner of both modes (worst +0.051 ns at fast, ``in_beat1_q[77]`` to a data input of ``u_bank1_low``; the worst ``evt_in`` path holds +0.125 ns), the macros' data inputs included. The clock tree stage clocks the 256x64 macros early where their read path has less slack than their inputs (``reports/4_cts_macros.rpt`` of the run), which widens their input hold window.

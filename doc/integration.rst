@@ -37,7 +37,7 @@ Inside the block, Metal1 rails follow the rows and join the TopMetal1
 straps (4 um wide, 60 um pitch). Metal5 straps (1.8 um wide, 37.8 um pitch)
 run under them. Each SRAM has its own Metal5 straps (2 um wide, 30 um
 pitch) across its Metal4 supply pins. Sign-off measured a static drop of
-1.00 mV (0.084%) on VDD and 0.99 mV (0.083%) on VSS in run r13.
+1.28 mV (0.107%) on VDD and 0.94 mV (0.079%) on VSS in run r15.
 
 Clock
 -----
@@ -49,8 +49,8 @@ below, and your tree must balance the block's ``clk`` pin against it.
 ==============================  ===============  ===============
 Corner                          Insertion delay  Run
 ==============================  ===============  ===============
-Slow (1.08 V, 125 C)            2.299 ns         r13
-Fast (1.32 V, -40 C)            1.020 ns         r13
+Slow (1.08 V, 125 C)            2.256 ns         r15
+Fast (1.32 V, -40 C)            0.991 ns         r15
 ==============================  ===============  ===============
 
 Timing budgets
@@ -69,7 +69,7 @@ Interface       Input delay     Output delay     Load and driver
 ``scan_*``      10 ns at 40 ns  10 ns at 40 ns   20 fF, scan shift only
 ==============  ==============  ===============  ===================================
 
-The worst slack at each interface in run r13 is given below, for setup
+The worst slack at each interface in run r15 is given below, for setup
 at the slow corner and hold at the fast corner. It comes from
 ``scripts/interface_report.tcl`` (``make interface-report``) on the final
 database, which times one nominal extraction of the routed wires with the
@@ -78,11 +78,11 @@ capacitance scaled for each corner as sign-off scales it.
 ==================  ===========  ==========
 Interface           Setup slow   Hold fast
 ==================  ===========  ==========
-``trk_in_*`` in     0.454 ns     0.049 ns
-``trk_in_ready``    3.495 ns     0.247 ns
-``res_*``           2.781 ns     0.133 ns
-``evt_in``          2.432 ns     0.039 ns
-``evt_out``         2.893 ns     0.079 ns
+``trk_in_*`` in     0.382 ns     0.053 ns
+``trk_in_ready``    3.462 ns     0.255 ns
+``res_*``           2.766 ns     0.157 ns
+``evt_in``          2.461 ns     0.125 ns
+``evt_out``         3.322 ns     0.099 ns
 ==================  ===========  ==========
 
 Reset
@@ -109,8 +109,8 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. In run r13 chains 0 to 5 hold 681 flip-flops and chains 6 and 7
-hold 680, with every register clone on a chain. ``test_mode`` hands the
+25 MHz. In run r15 chains 0 and 1 hold 690 flip-flops and chains 2 to 7
+hold 689, with every register clone on a chain. ``test_mode`` hands the
 flip-flops' resets to ``rst_n`` directly.
 Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
 to its capture: the scan shift constraints give them no budget, and sign-off

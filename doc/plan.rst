@@ -315,13 +315,13 @@ The pins of each group are spread evenly over their stretch of edge in bit
 order, on Metal2 on the north and south edges and on Metal3 on the west and
 east edges.
 
-The block as built in run r13, the closing run of release 1.0
-(``runs/r13_release.rst``), north up: the
+The block as built in run r15, the closing run of release 1.0.1
+(``runs/r15_release.rst``), north up: the
 four buffer macros in the west column with the two lane channels between
 them, the two table macros on the south edge of the logic column, and the
 TopMetal1 straps of the grid running north to south.
 
-.. image:: ../runs/img/r13_6_final.png
+.. image:: ../runs/img/r15_6_final.png
 
 Outline
 ~~~~~~~

@@ -306,8 +306,30 @@ the record that describes them.
      - 38,844
      - 1,155,050
      - ``r13_release.rst``
+   * - r15 make signoff of f935a87 (repeatable stages, cloning to 22 loads), clean clone, 8 threads
+     - f935a87
+     - GDS, full sign-off run (SIGNOFF FAIL on the record only)
+     - +0.129
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 38,814
+     - 1,158,285
+     - ``r15_release.rst``
+   * - r16 the same as r15, side by side with it: the same databases byte for byte
+     - f935a87
+     - GDS, full sign-off run (SIGNOFF FAIL on the record only)
+     - +0.129
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 38,814
+     - 1,158,285
+     - ``r15_release.rst``
 
-Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 to r14 give sign-off's figures;
+Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 to r16 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

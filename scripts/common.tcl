@@ -21,6 +21,53 @@ proc write_report {lines report_file} {
   }
 }
 
+# Liberty views of the slow corner: the cells and both SRAM masters
+proc slow_liberty_files {} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  return [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $sram_lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib]
+}
+
+# Read a database and the slow corner's Liberty views, and stop when a file
+# is missing or the database holds no block. The calling script defines
+# cannot_run.
+proc read_design_views {odb_file} {
+  foreach file [concat [list $odb_file] [slow_liberty_files]] {
+    if {![file exists $file]} {
+      cannot_run "$file does not exist"
+    }
+  }
+  puts "reading $odb_file"
+  read_db $odb_file
+  foreach file [slow_liberty_files] {
+    read_liberty $file
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    cannot_run "$odb_file holds no block"
+  }
+  return $block
+}
+
+# Return true for a buffer or inverter master, by its Liberty cell
+proc is_repeater {master} {
+  global repeater
+  set name [$master getName]
+  if {![info exists repeater($name)]} {
+    set repeater($name) 0
+    if {![$master isBlock]} {
+      set cell [lindex [get_lib_cells -quiet */$name] 0]
+      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        set repeater($name) 1
+      }
+    }
+  }
+  return $repeater($name)
+}
+
 # Stop unless the parasitics cover every driven net. The calling script
 # defines cannot_run.
 # The clock tree's dummy loads drive no net, so outputs without a net or

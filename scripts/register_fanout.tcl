@@ -19,55 +19,19 @@ set report_file [setting CHEBBA_FANOUT_REPORT ""]
 # The reset synchronizer drives a buffered tree timed by recovery and removal.
 set excluded_patterns {u_reset_sync.*}
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set liberty_files [list \
-  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $sram_lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib]
-
 proc cannot_run {reason} {
   puts "register fanout: cannot run: $reason"
   exit 1
 }
 
 # Read the design
-foreach file [concat [list $odb_file] $liberty_files] {
-  if {![file exists $file]} {
-    cannot_run "$file does not exist"
-  }
-}
 if {![string is integer -strict $limit] || $limit < 0} {
   cannot_run "CHEBBA_FANOUT_LIMIT must be a count, not '$limit'"
 }
-puts "reading $odb_file"
-read_db $odb_file
-foreach file $liberty_files {
-  read_liberty $file
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  cannot_run "$odb_file holds no block"
-}
+set block [read_design_views $odb_file]
 
 proc short_name {name} {
   return [string map {\\ ""} $name]
-}
-
-# Sort the masters into buffers, inverters and the rest
-proc is_repeater {master} {
-  global repeater
-  set name [$master getName]
-  if {![info exists repeater($name)]} {
-    set repeater($name) 0
-    if {![$master isBlock]} {
-      set cell [lindex [get_lib_cells -quiet */$name] 0]
-      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-        set repeater($name) 1
-      }
-    }
-  }
-  return $repeater($name)
 }
 
 # Count the sinks of a net, following buffers and inverters to the first other pin

@@ -10,11 +10,7 @@ set report_file [setting CHEBBA_STAGE_REPORT ""]
 set strict [setting CHEBBA_STRICT_STAGES 0]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set liberty_files [list \
-  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $sram_lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib]
+set liberty_files [slow_liberty_files]
 
 # stages in pipeline order
 set stages {in wr rd gs m1 m2 ac1 ac2 cl1 cl2 cl3 th1 th2 la lk cb pr rs cfg evt1 evt2 sync}

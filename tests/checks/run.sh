@@ -245,5 +245,18 @@ else
 fi
 check_shell xcheck_no_netlist fail "cannot run: .* does not exist" xcheck_sim.sh "$work/missing.v"
 
+# build comparison
+for variant in stamps shape cut missing; do
+  python3 "$cases/build_pair.py" "$work/builds_$variant/first" "$work/builds_$variant/second" $variant
+done
+check_shell builds_stamps pass "^PASS: the 3 views are the same" compare_builds.py \
+  "$work/builds_stamps/first" "$work/builds_stamps/second"
+check_shell builds_shape fail "^FAIL  6_final.gds: record 9 differs" compare_builds.py \
+  "$work/builds_shape/first" "$work/builds_shape/second"
+check_shell builds_cut fail "cannot run: .*6_final.gds: record 4" compare_builds.py \
+  "$work/builds_cut/first" "$work/builds_cut/second"
+check_shell builds_missing fail "cannot run: .*6_final.v does not exist" compare_builds.py \
+  "$work/builds_missing/first" "$work/builds_missing/second"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -10,6 +10,70 @@ through in two register stages. The block is hardened flat in IHP SG13G2 at
 133 MHz (7.5 ns) with one clock, full scan and clock gating, about 39,000
 placed standard cells and six SRAM macros.
 
+## Release 1.0.1
+
+**Release 1.0.1 is the commit that first carries this paragraph** (tag
+`release-1.0.1`). Its RTL is the frozen RTL of commit 3e18849, as in
+release 1.0. Its stage inputs (flow settings, stage scripts, constraints)
+are those of commit f935a87. It fixes three faults of release 1.0, each
+found on builds of it (cause, fix and figures in
+[runs/r15_release.rst](runs/r15_release.rst)):
+
+- Two builds of one commit gave different databases. The register cloning
+  script destroyed the nets of an old buffer tree in an order taken from
+  memory addresses, so the ids of later nets, and the order in which the
+  repairs visit them, changed from run to run. The nets are now destroyed
+  in the order found. Two builds of one commit at one thread count now
+  give byte-identical databases from placement to the final database, and
+  the same DEF, netlist and GDS apart from time stamps.
+- The fanout rule held on some builds only. Register cloning now aims at
+  22 loads and keeps room for the antenna diodes that routing adds, sized
+  from the diodes on the registers of runs r10 to r14. The most loads on
+  any register is now 19.
+- The flow timed the input ports against another reference register than
+  sign-off, because it read the constraints before the wire parasitics.
+  The clock tree, route, ECO and finishing stages now read them after the
+  parasitics. The ECO's hold figure (+0.051 ns) is now sign-off's
+  (+0.0506 ns at fast, `in_beat1_q[77]` to an SRAM data input), and the
+  `evt_in` paths, the worst at sign-off in r13 and r14, hold +0.125 ns.
+
+Runs r15 and r16, clean clones of f935a87 built side by side by
+`make signoff` from synthesis in empty folders at 8 threads, gave
+byte-identical `3_place.odb`, `4_cts.odb`, `5_route.odb`, `5_eco.odb`
+and `6_final.odb`, and `make compare-builds` found the same DEF, netlist
+and GDS apart from time stamps. In both, the sign-off command passed 28
+checks and failed only the record: setup +0.129 ns at slow, hold
++0.051 ns at fast, but 1,332 endpoints under timing exceptions against
+the recorded 1,260, since the 68 added register clones are endpoints of
+the bounds on `rst_n`. Every own script passed in both runs.
+`signoff run --record` on r15's database gave SIGNOFF PASS and wrote the
+`runs/signoff.csv` of this commit. The sign-off of release 1.0.1 is
+`make signoff` of this commit from clean checkouts; its two runs are
+recorded in the commit that follows, which withdraws this declaration if
+either fails.
+
+What is open in release 1.0.1:
+
+- The placed cell count stands above the specification's "about
+  31,000": 34,808 at placement, with 567 register and 319 clock-gate
+  clones, and 38,814 in r15's final database (274 of them antenna
+  diodes).
+- Four clock pins still sit across a macro stack from their driver, for
+  want of a nearer clock net with a matching arrival (29 were moved in
+  r15); no limit fails on them.
+- The kit's metal density rules were not run: the GDS carries filler
+  cells but no metal fill, and the sign-off command notes "density was
+  not checked" on every run. The integration notes leave fill to the chip.
+- The database that the route stage writes before detailed routing
+  (`5_route_global.odb`) differs between r15 and r16 in a few bytes,
+  while its DEF and netlist agree and every later database is identical.
+  What the bytes hold was not found.
+- Builds at different thread counts were not compared after the fix.
+- The sign-off command's `lock` check is not applicable in clean clones
+  outside the project's usual place; there `signoff lock` gives LOCK PASS.
+
+![Routed layout of run r15](runs/img/r15_6_final.png)
+
 ## Release 1.0
 
 **Release 1.0 is commit 17e2266** (tag `release-1.0`), the commit that
@@ -71,7 +135,7 @@ What is closed:
   inputs without a budget name their endpoints, without antenna diodes
   ([runs/r11_release.rst](runs/r11_release.rst)).
 
-What is open:
+What was open in release 1.0 (the first three are fixed in 1.0.1):
 
 - The route stage does not repeat exactly at a fixed thread count: r11,
   r12 and r13, all at 8 threads, give three different databases (r13
@@ -107,7 +171,6 @@ here in [runs/r10_closure.rst](runs/r10_closure.rst),
 [runs/r09_crossings.rst](runs/r09_crossings.rst) and
 [runs/r11_release.rst](runs/r11_release.rst).
 
-![Routed layout of run r13](runs/img/r13_6_final.png)
 
 ## RTL freeze
 
@@ -125,20 +188,20 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.105 ns; hold met at every corner, worst +0.039 ns at fast | r13, 17e2266 |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.366 ns at slow, 0.232 ns at typical, 0.171 ns at fast (`evt1_data_q[5]`); scan shift 0.391 ns at slow (`cb_sum_q[7]`); slew 79.7 ps; mean insertion 2.299 ns at slow | r13, 17e2266 |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.129 ns; hold met at every corner, worst +0.051 ns at fast | r15, f935a87 |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.218 ns at slow, 0.138 ns at typical (`in_beat0_q[51]`), 0.091 ns at fast (`evt1_data_q[5]`); scan shift 0.479 ns at slow (`rd_fetch_late_q_reg_clone2`); slew 124.6 ps; mean insertion 2.256 ns at slow | r15, f935a87 |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 34,756 at placement with 499 register and 319 clock-gate clones; 38,864 after the tree, repair and ECO (312 of them antenna diodes), 60% utilization | r13, 17e2266 |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 680 to 681, every register clone on a chain; the shift simulation passes on the final netlist | r13, 17e2266 |
-| Register fanout after routing | at most 24 loads | no register over; the most is `rd_packet_early_q[4]` with 23, antenna diodes counted as loads | r13, 17e2266 |
-| Power, static IR drop | 3% per rail | 88.12 mW on the workload at typical (clock 31.36 mW); 0.084% (1.00 mV) on VDD and 0.083% (0.99 mV) on VSS | r13, 17e2266 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,483 instances, 39,129 nets, 475 ports compared) | r13, 17e2266 |
-| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.321 ns against 0.595 ns, worst SRAM output load 54.0 fF against 64 fF, worst fanout 8 of 8 | r13, 17e2266 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; mutants pass | r13, 17e2266 |
+| Placed cells | about 31,000 | 34,808 at placement with 567 register and 319 clock-gate clones; 38,814 after the tree, repair and ECO (274 of them antenna diodes), 61% utilization | r15, f935a87 |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 689 to 690, every register clone on a chain; the shift simulation passes on the final netlist | r15, f935a87 |
+| Register fanout after routing | at most 24 loads | no register over; the most is `rd_part_q_reg_clone3` and `rd_part_q_reg_clone64` with 19, antenna diodes counted as loads | r15, f935a87 |
+| Power, static IR drop | 3% per rail | 88.82 mW on the workload at typical (clock 31.54 mW); 0.107% (1.28 mV) on VDD and 0.079% (0.94 mV) on VSS | r15, f935a87 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,075 instances, 39,117 nets, 475 ports compared) | r15, f935a87 |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.311 ns against 0.595 ns, worst SRAM output load 51.9 fF against 64 fF, worst fanout 8 of 8 | r15, f935a87 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | r15, f935a87 |
 
 Run records are in [runs/](runs/index.rst). The specification is in
 [doc/interface.rst](doc/interface.rst), the plan with the floorplan and
@@ -177,16 +240,20 @@ script passes.
 | `make cts`, `make route`, `make eco`, `make final` | Clock tree, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
 | `make clone-table` | `runs/clones.csv` from the run's register and clock-gate clone reports |
 | `make interface-report` | Worst setup and hold slack of each interface on the final database, `build/flow/reports/6_final_interfaces.rpt` |
+| `make diode-census` | Each register's logic loads, scan load and antenna diodes, and the most diodes by span, `build/flow/reports/6_final_diodes.rpt` |
+| `make compare-builds OTHER=dir` | DEF, netlist and GDS (without time stamps) against the flow folder of another build |
 | `make handoff` | Hand-off views in `build/handoff/` |
 | `make signoff` | The sign-off command and the own scripts on the final database |
 | `make test` | Everything that CI checks |
 
 Each stage reads the previous stage's database and runs again only when the
 content of its inputs changes. `THREADS` (default 8) pins the thread count.
-At a fixed count the stages through the clock tree repeat exactly (runs
-r08, r08b and r08c, and r09 to r14 through placement); the route stage
-does not: its repairs at global route give different results from run to
-run (r08 against r08b and r08c, and r11 against r12 and r13). `build/` may be a link to a folder elsewhere.
+At a fixed count two builds of one commit give the same databases byte for
+byte, and the same GDS apart from its time stamps (runs r15 and r16 at 8
+threads). Before release 1.0.1 only the DEF of the stages through the
+clock tree repeated, and the route stage gave a different database on
+each build (r11 against r12 and r13). Builds at different thread counts
+have not been compared since. `build/` may be a link to a folder elsewhere.
 
 ## Own checks
 
@@ -206,6 +273,8 @@ the latest stage under `build/flow`.
 | `scripts/clock_spread.tcl` | Clock arrival about the mean at slow after a global route of a clock tree database with the route stage's settings: the spread, the pins beyond 0.4 ns, and the ingress and event output registers; an estimate for judging a tree before routing, with no rule of its own |
 | `scripts/clock_report.tcl` | Clock insertion delay and skew of flip-flops, buffer macros and table macros at the slow and fast corners, and utilization |
 | `scripts/scan_shift_sim.sh` | Shifts two patterns through every scan chain of a netlist and checks them at `scan_out` after exactly the chain length |
+| `scripts/compare_builds.py` | DEF, netlist and GDS of two builds' flow folders, the GDS with its time stamps set aside (`make compare-builds OTHER=dir`) |
+| `scripts/diode_census.tcl` | Logic loads, scan load and antenna diodes of every register, and the most diodes by span of the loads; flow data for the cloning budget, with no rule of its own |
 | `scripts/xcheck_sim.sh` | Four-state Icarus simulation of the RTL and a netlist from an all-unknown start: after reset `trk_in_ready` and `res_valid` must be known and `res_data` must hold 0 until the first result |
 
 The requirements also ask for flat timing across a hierarchy. Chebba-PID
