@@ -328,8 +328,30 @@ the record that describes them.
      - 38,814
      - 1,158,285
      - ``r15_release.rst``
+   * - r17 make signoff of the release 1.0.1 commit, from a clean clone, 8 threads (the closing run)
+     - 6dd5f6b
+     - GDS, full sign-off run (SIGNOFF PASS)
+     - +0.129
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 38,814
+     - 1,158,285
+     - ``r15_release.rst``
+   * - r18 the same as r17, side by side with it: the same databases byte for byte as r15 to r17
+     - 6dd5f6b
+     - GDS, full sign-off run (SIGNOFF PASS)
+     - +0.129
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 38,814
+     - 1,158,285
+     - ``r15_release.rst``
 
-Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 to r16 give sign-off's figures;
+Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 to r18 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

@@ -1,5 +1,5 @@
-Runs r15 and r16: release 1.0.1, a build that repeats
-=====================================================
+Runs r15 to r18: release 1.0.1, a build that repeats
+====================================================
 
 Release 1.0 passed ``make signoff`` in runs r13 and r14, but a further
 clean build of the same stage inputs at 8 threads failed the register
@@ -257,3 +257,24 @@ placement and stays within 150 ps; its cause was not looked at.
 
 .. image:: img/r15_congestion.png
    :alt: Congestion map of run r15 at global route
+
+Runs r17 and r18
+----------------
+
+Commit 6dd5f6b declares release 1.0.1 with the record of r15's database
+and the stage inputs of f935a87. Runs r17 and r18 are two clean clones of
+6dd5f6b, each built by ``make signoff`` from synthesis in an empty folder
+at 8 threads, side by side. Both gave **SIGNOFF PASS** with the record
+compared::
+
+    r17  PASS  record       19 of 19 items passed, 0 s
+         SIGNOFF PASS chebba_pid: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    r18  PASS  record       19 of 19 items passed, 0 s
+         SIGNOFF PASS chebba_pid: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every own step passed in both, with the check tests at 53 passed and 0
+failed. Their ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``,
+``5_eco.odb``, ``5_eco2.odb`` and ``6_final.odb`` are byte-identical to
+r15's and r16's, and ``make compare-builds`` found r17 and r18, and r15
+and r17, the same in DEF, netlist and GDS apart from time stamps. Their
+figures are therefore those of r15 above.

@@ -12,9 +12,19 @@ placed standard cells and six SRAM macros.
 
 ## Release 1.0.1
 
-**Release 1.0.1 is the commit that first carries this paragraph** (tag
-`release-1.0.1`). Its RTL is the frozen RTL of commit 3e18849, as in
-release 1.0. Its stage inputs (flow settings, stage scripts, constraints)
+**Release 1.0.1 is commit 6dd5f6b** (tag `release-1.0.1`), the commit that
+first declared it. The commits since add run records and documents only.
+**The block is signed off.** `make signoff` of 6dd5f6b, from synthesis
+in an empty folder on a clean checkout, gave **SIGNOFF PASS** with 29
+checks passed and the record compared (19 of 19), and every own script
+passed (check tests 53 of 53), in both runs r17 and r18, side by side
+at 8 threads. The two runs gave the same databases as r15 and r16 byte
+for byte, from `3_place.odb` to `6_final.odb`, and the same DEF, netlist
+and GDS apart from time stamps (`make compare-builds`). The figures of
+the targets table below are those of all four builds.
+
+To build it, check out 6dd5f6b and run `make signoff`. Its RTL is the
+frozen RTL of commit 3e18849, as in release 1.0. Its stage inputs (flow settings, stage scripts, constraints)
 are those of commit f935a87. It fixes three faults of release 1.0, each
 found on builds of it (cause, fix and figures in
 [runs/r15_release.rst](runs/r15_release.rst)):
@@ -47,10 +57,7 @@ checks and failed only the record: setup +0.129 ns at slow, hold
 the recorded 1,260, since the 68 added register clones are endpoints of
 the bounds on `rst_n`. Every own script passed in both runs.
 `signoff run --record` on r15's database gave SIGNOFF PASS and wrote the
-`runs/signoff.csv` of this commit. The sign-off of release 1.0.1 is
-`make signoff` of this commit from clean checkouts; its two runs are
-recorded in the commit that follows, which withdraws this declaration if
-either fails.
+`runs/signoff.csv` of commit 6dd5f6b.
 
 What is open in release 1.0.1:
 
@@ -80,7 +87,7 @@ What is open in release 1.0.1:
 first declared it. Its RTL is the frozen RTL of commit 3e18849, and its
 stage inputs (flow settings, stage scripts, constraints) are those of
 commit 3210944. The commits since 17e2266 add run records, the sign-off record
-(`runs/signoff.csv`) and documents only.
+(`runs/signoff.csv`) and documents only. To build it, check out 17e2266 and run `make signoff`.
 
 **The block is signed off on the databases of runs r13 and r14 only.**
 `make signoff`, from synthesis in an empty
@@ -188,20 +195,20 @@ review or a failing test, named in its commit message.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Clock, slow corner, placed | 7.5 ns, worst slack no worse than -0.375 ns at placement | +0.007 ns (TNS 0), ideal clocks | r02d, 2d4b601 |
-| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.129 ns; hold met at every corner, worst +0.051 ns at fast | r15, f935a87 |
-| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.218 ns at slow, 0.138 ns at typical (`in_beat0_q[51]`), 0.091 ns at fast (`evt1_data_q[5]`); scan shift 0.479 ns at slow (`rd_fetch_late_q_reg_clone2`); slew 124.6 ps; mean insertion 2.256 ns at slow | r15, f935a87 |
+| Clock, slow corner, routed | 7.5 ns with 5% OCV, extracted | setup +0.129 ns; hold met at every corner, worst +0.051 ns at fast | r15 to r18, 6dd5f6b |
+| Clock tree | port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean; clock-pin slew 150 ps at typical | func 0.218 ns at slow, 0.138 ns at typical (`in_beat0_q[51]`), 0.091 ns at fast (`evt1_data_q[5]`); scan shift 0.479 ns at slow (`rd_fetch_late_q_reg_clone2`); slew 124.6 ps; mean insertion 2.256 ns at slow | r15 to r18, 6dd5f6b |
 | Track throughput | 12 cycles per six-layer track | 12.00 (`bench_track_cycles`) | bench workload, 3e18849 |
 | Track latency | at most 20 cycles | 17 (`bench_max_track_latency_cycles`) | bench latency, 3e18849 |
 | Pass-through latency | exactly 2 cycles | 2 (min and max over all runs) | bench, 3e18849 |
 | Starting utilization after scan replacement | 52% | 51.77% at placement entry | r02d, 2d4b601 |
 | Die aspect | 1.6:1 | 1.5998 (1777.92 x 1111.32 um) | r02d, 2d4b601 |
-| Placed cells | about 31,000 | 34,808 at placement with 567 register and 319 clock-gate clones; 38,814 after the tree, repair and ECO (274 of them antenna diodes), 61% utilization | r15, f935a87 |
-| Scan | eight chains, balanced within one flip-flop | 8 chains of 689 to 690, every register clone on a chain; the shift simulation passes on the final netlist | r15, f935a87 |
-| Register fanout after routing | at most 24 loads | no register over; the most is `rd_part_q_reg_clone3` and `rd_part_q_reg_clone64` with 19, antenna diodes counted as loads | r15, f935a87 |
-| Power, static IR drop | 3% per rail | 88.82 mW on the workload at typical (clock 31.54 mW); 0.107% (1.28 mV) on VDD and 0.079% (0.94 mV) on VSS | r15, f935a87 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,075 instances, 39,117 nets, 475 ports compared) | r15, f935a87 |
-| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.311 ns against 0.595 ns, worst SRAM output load 51.9 fF against 64 fF, worst fanout 8 of 8 | r15, f935a87 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | r15, f935a87 |
+| Placed cells | about 31,000 | 34,808 at placement with 567 register and 319 clock-gate clones; 38,814 after the tree, repair and ECO (274 of them antenna diodes), 61% utilization | r15 to r18, 6dd5f6b |
+| Scan | eight chains, balanced within one flip-flop | 8 chains of 689 to 690, every register clone on a chain; the shift simulation passes on the final netlist | r15 to r18, 6dd5f6b |
+| Register fanout after routing | at most 24 loads | no register over; the most is `rd_part_q_reg_clone3` and `rd_part_q_reg_clone64` with 19, antenna diodes counted as loads | r15 to r18, 6dd5f6b |
+| Power, static IR drop | 3% per rail | 88.82 mW on the workload at typical (clock 31.54 mW); 0.107% (1.28 mV) on VDD and 0.079% (0.94 mV) on VSS | r15 to r18, 6dd5f6b |
+| Routing, DRC, LVS | clean | 0 router violations, 0 antenna violations; the kit's DRC deck passes (862 rules); LVS passes inside the full run (106,075 instances, 39,117 nets, 475 ports compared) | r15 to r18, 6dd5f6b |
+| Electrical | Liberty's and the SDC's limits | no pin over at any corner; worst SRAM input edge 0.311 ns against 0.595 ns, worst SRAM output load 51.9 fF against 64 fF, worst fanout 8 of 8 | r15 to r18, 6dd5f6b |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | r15 to r18, 6dd5f6b |
 
 Run records are in [runs/](runs/index.rst). The specification is in
 [doc/interface.rst](doc/interface.rst), the plan with the floorplan and
