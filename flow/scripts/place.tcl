@@ -33,9 +33,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# shared tie cells
-source [file join [file dirname [info script]] share_ties.tcl]
-
 # read registers at the macro pins
 # Move every register that an SRAM output reaches through its bank mux to the
 # middle of the pins that feed it. The read takes 5.3 ns of the period at the
@@ -68,6 +65,9 @@ source [file join [file dirname [info script]] gate_clone.tcl]
 
 # register cloning
 source [file join [file dirname [info script]] clone.tcl]
+
+# shared tie cells
+source [file join [file dirname [info script]] share_ties.tcl]
 
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
