@@ -18,20 +18,26 @@ file mkdir $reports
 # clock tree
 # Liberty allows a fanout of 8 on every net, the clock included, so the
 # leaf clusters hold at most 8 sinks. Three quarters of the registers sit
-# behind the clock gates and their clones, each with a tree of its own, so
-# the levels are balanced across the gates.
+# behind the clock gates and their clones, each with a tree of its own.
 # The tree builder puts the clock gates on the macros' tree, whose default
-# clusters of 4 may span the whole die (1569 um). The gates are clustered
-# by 8 within 100 um instead, which brought the mean register arrival at
-# slow from 2.85 to 2.76 ns with the gate clones. With buffers every
-# 100 um, the trunk to the register leaves then held 11 buffers (1.2 ns at
-# slow). Every 200 um took the mean to 2.42 ns with the same spread
-# (-0.33 to +0.39 ns about the mean), and setup met after the stage.
+# clusters of 4 may span the whole die (1569 um), so the gates are
+# clustered by 8 within 100 um. With buffers every 100 um the trunk to the
+# register leaves held 11 buffers (1.2 ns at slow), and every 200 um took
+# the mean register arrival from 2.76 to 2.42 ns with the same spread.
+# Given the whole buffer list, the builder took sg13g2_buf_16 for the root,
+# the leaves and the wire segments, although most of its 1,841 such
+# buffers drove under 40 fF, and its 455 dummy loads balanced branch loads
+# (run r15). Built from sg13g2_buf_4 and sg13g2_buf_8, with sg13g2_buf_4
+# leaves, clusters of up to 80 um and no dummy loads, the clock network
+# estimate on r15's placement fell from 31.5 to 16.8 mW and the register
+# arrivals spread less (1% to 99%: 0.45 against 0.63 ns at slow).
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
-  -distance_between_buffers 200 -balance_levels -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
   -repair_clock_nets
+source [file join [file dirname [info script]] gated_trees.tcl]
 detailed_placement
 
 # propagated clocks

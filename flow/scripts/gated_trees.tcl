@@ -1,0 +1,188 @@
+# Chebba-PID gated clock trees
+
+# The tree builder gives every gate output a root buffer and splits even a
+# handful of registers into two leaves. A gate drives few registers, in one
+# place, so its root buffer is bypassed when it drives at most four buffers
+# within 150 um of the gate, and the leaves of a gate with at most eight
+# registers are merged into one. The gated registers then come one buffer
+# earlier than the tree balanced them, which the setup and hold repair of
+# this stage absorbs.
+set gated_fanout_limit 4
+set gated_span_um 150.0
+set leaf_sink_limit 8
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $loads]
+}
+
+proc is_tree_buffer {iterm} {
+  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc tree_buffer_count {iterms} {
+  return [llength [lmap iterm $iterms {expr {[is_tree_buffer $iterm] ? 1 : [continue]}}]]
+}
+
+proc move_loads {loads net} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+# Move a buffer's loads to the net that drives it and remove the buffer, or
+# put it back when the condition, evaluated by the caller, then fails.
+proc bypass_buffer {buffer net condition} {
+  set buffer_net [[$buffer findITerm X] getNet]
+  set loads [tree_loads $buffer_net]
+  [$buffer findITerm A] disconnect
+  move_loads $loads $net
+  if {[uplevel 1 [list expr $condition]]} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    return 1
+  }
+  move_loads $loads $buffer_net
+  [$buffer findITerm A] connect $net
+  return 0
+}
+
+# half perimeter of the box round a net's pins, in microns
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {($width + $height) / double($::dbu)}]
+}
+
+# Return the Liberty capacitance of a list of input pins, in pF.
+proc pin_load {iterms} {
+  set load 0.0
+  foreach iterm $iterms {
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![info exists ::pin_capacitance($key)]} {
+      set ::pin_capacitance($key) [get_property [lindex [get_lib_pins -quiet */$key] 0] capacitance]
+    }
+    set load [expr {$load + $::pin_capacitance($key)}]
+  }
+  return $load
+}
+
+# the gated clock nets, by gate name
+set gates {}
+foreach inst [$block getInsts] {
+  set net [$inst findITerm GCLK]
+  if {[[$inst getMaster] getName] eq $gate_master_name && [$net getNet] ne "NULL"} {
+    lappend gates [list [$inst getName] [$net getNet]]
+  }
+}
+set gated_nets [lmap entry [lsort -index 0 $gates] {lindex $entry 1}]
+set wire_capacitance [expr {1.2 * 1.44812E-04 * [dict get $::rc_scale slow]}]
+
+set bypassed 0
+set merged 0
+foreach net $gated_nets {
+
+  # bypass the root buffer
+  set loads [tree_loads $net]
+  if {[llength $loads] == 1 && [is_tree_buffer [lindex $loads 0]]} {
+    set root [[lindex $loads 0] getInst]
+    set root_net [[$root findITerm X] getNet]
+    set next [tree_loads $root_net]
+    if {[llength $next] > 0 && [llength $next] <= $gated_fanout_limit && [tree_buffer_count $next] == [llength $next]} {
+      incr bypassed [bypass_buffer $root $net {[pin_span $net] <= $gated_span_um}]
+    }
+  }
+
+  # merge the leaves of a small tree
+  set leaves [tree_loads $net]
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  if {[tree_buffer_count $leaves] < [llength $leaves]} {
+    continue
+  }
+  set sinks [concat {*}[lmap leaf $leaves {tree_loads [[[$leaf getInst] findITerm X] getNet]}]]
+  if {[tree_buffer_count $sinks] || [llength $sinks] > $leaf_sink_limit} {
+    continue
+  }
+  set keeper [[lindex $leaves 0] getInst]
+  set keeper_net [[$keeper findITerm X] getNet]
+  foreach leaf [lrange $leaves 1 end] {
+    set buffer [$leaf getInst]
+    set buffer_net [[$buffer findITerm X] getNet]
+    move_loads [tree_loads $buffer_net] $keeper_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr merged
+  }
+  set points [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
+  lassign [centroid $points 0] x y
+  $keeper setLocation $x $y
+}
+
+# gates that drive their registers
+# A gate with a few registers close by drives them itself when its load
+# stays under 15 fF at the slow corner, an edge of about 110 ps there.
+set gate_load_limit 0.015
+set direct 0
+foreach net $gated_nets {
+  set loads [tree_loads $net]
+  if {[llength $loads] != 1 || ![is_tree_buffer [lindex $loads 0]]} {
+    continue
+  }
+  set leaf [[lindex $loads 0] getInst]
+  set leaf_net [[$leaf findITerm X] getNet]
+  set sinks [tree_loads $leaf_net]
+  if {[tree_buffer_count $sinks]} {
+    continue
+  }
+  incr direct [bypass_buffer $leaf $net {[pin_load $sinks] + $wire_capacitance * [pin_span $net] <= $gate_load_limit}]
+}
+puts "Gated trees: $bypassed root buffers bypassed, $merged leaves merged, $direct gates drive their registers"
+
+# gated leaf sizes
+# The builder drives every gated leaf with sg13g2_buf_8, which it takes for
+# the gates' own trees. A leaf takes the smallest buffer whose edge at the
+# slow corner stays near 100 ps on its estimated load: sg13g2_buf_4 up to
+# 50 fF, sg13g2_buf_8 up to 100 fF. The load is the pins' capacitance and
+# the clock wire's capacitance per micron at slow on 1.2 times the half
+# perimeter of the leaf's pins.
+set leaf_masters {sg13g2_buf_4 0.050 sg13g2_buf_8 0.100 sg13g2_buf_16 1e9}
+set resized 0
+foreach net $gated_nets {
+  foreach leaf [tree_loads $net] {
+    if {![is_tree_buffer $leaf]} {
+      continue
+    }
+    set buffer [$leaf getInst]
+    set leaf_net [[$buffer findITerm X] getNet]
+    set sinks [tree_loads $leaf_net]
+    if {[tree_buffer_count $sinks]} {
+      continue
+    }
+    set load [expr {[pin_load $sinks] + $wire_capacitance * [pin_span $leaf_net]}]
+    foreach {master_name limit} $leaf_masters {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    if {[[$buffer getMaster] getName] ne $master_name} {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      incr resized
+    }
+  }
+}
+puts "Gated leaves resized: $resized"
