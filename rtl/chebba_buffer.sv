@@ -82,6 +82,7 @@ module chebba_buffer #(
   logic                 stage_clk;
   logic                 word_clk;
   logic                 packet_clk;
+  logic                 header_clk;
 
   // schedule reads, early word then late word
   assign stopped    = (rd_drain_q != 4'd0) | rd_cfg_valid_q | cfg_busy;
@@ -155,12 +156,23 @@ module chebba_buffer #(
     end
   end
 
-  // store the slot flags
-  always_ff @(posedge clk) begin
-    if (in_packet_valid) begin
-      wr_first_q[wr_pointer_q[7:0]]  <= in_first;
-      wr_last_q[wr_pointer_q[7:0]]   <= in_last;
-      wr_config_q[wr_pointer_q[7:0]] <= in_config;
+  // Store the slot flags. Each slot has a clock gate of its own, so its
+  // flags are clocked only when the slot is written and need no hold
+  // multiplexer.
+  for (genvar slot = 0; slot < 256; slot++) begin : g_flag
+    logic flag_clk;
+
+    chebba_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (in_packet_valid & (wr_pointer_q[7:0] == 8'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      wr_first_q[slot]  <= in_first;
+      wr_last_q[slot]   <= in_last;
+      wr_config_q[slot] <= in_config;
     end
   end
 
@@ -224,15 +236,23 @@ module chebba_buffer #(
     rd_word_q <= rd_fetch_late_q ? bank1_data : bank0_data;
   end
 
-  // keep the early header for the later parts
+  // keep the early header and the slot flags for the later parts
   assign fetch_early = rd_fetch_q & ~rd_fetch_late_q;
 
-  always_ff @(posedge clk) begin
-    if (fetch_early) begin
-      rd_mbin_q  <= bank0_data[63:60];
-      rd_layer_q <= bank0_data[126:124];
-      rd_tag0_q  <= bank0_data[127];
-    end
+  chebba_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (fetch_early),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    rd_mbin_q   <= bank0_data[63:60];
+    rd_layer_q  <= bank0_data[126:124];
+    rd_tag0_q   <= bank0_data[127];
+    rd_first_q  <= rd_slot_first_q;
+    rd_last_q   <= rd_slot_last_q;
+    rd_config_q <= rd_slot_config_q;
   end
 
   // step through the parts of the slot
@@ -252,14 +272,6 @@ module chebba_buffer #(
       end else if (present_next) begin
         rd_part_q <= rd_part_q + 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_early) begin
-      rd_first_q  <= rd_slot_first_q;
-      rd_last_q   <= rd_slot_last_q;
-      rd_config_q <= rd_slot_config_q;
     end
   end
 

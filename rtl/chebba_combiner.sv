@@ -7,6 +7,7 @@ module chebba_combiner #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 lk_valid,
   input  logic [PART_BITS-1:0] lk_part,
   input  logic                 lk_first,
@@ -44,6 +45,8 @@ module chebba_combiner #(
   logic [5:0]  mask;
   logic [7:0]  address;
   logic [15:0] probability;
+  logic        sum_clk;
+  logic        result_clk;
 
   // clip to -128..127 and add 128
   function automatic logic [7:0] clip_address(input logic [18:0] value);
@@ -81,12 +84,21 @@ module chebba_combiner #(
     end
   end
 
+  // keep the running sum until the next finished part
+  chebba_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    cb_sum_q  <= sum;
+    cb_mask_q <= mask;
+    cb_tag_q  <= lk_tag;
+  end
+
   always_ff @(posedge clk) begin
-    if (finish) begin
-      cb_sum_q  <= sum;
-      cb_mask_q <= mask;
-      cb_tag_q  <= lk_tag;
-    end
     cb_close_mask_q <= close_open ? cb_mask_q : mask;
     cb_close_tag_q  <= close_open ? cb_tag_q : lk_tag;
   end
@@ -125,12 +137,23 @@ module chebba_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rs_valid_q <= 1'b0;
-      rs_data_q  <= '0;
     end else begin
       rs_valid_q <= pr_valid_q;
-      if (pr_valid_q) begin
-        rs_data_q <= {pr_tag_q, pr_probability_q, pr_probability_q >= cfg_trigger, pr_mask_q};
-      end
+    end
+  end
+
+  chebba_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (pr_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rs_data_q <= '0;
+    end else begin
+      rs_data_q <= {pr_tag_q, pr_probability_q, pr_probability_q >= cfg_trigger, pr_mask_q};
     end
   end
 

@@ -72,6 +72,7 @@ module chebba_config (
   logic [23:0] late_mask;
   logic [21:0] cluster_start_mask;
   logic        threshold_clk;
+  logic        table_clk;
 
   // decode the header
   assign target  = cfg_packet_data[15:13];
@@ -158,11 +159,18 @@ module chebba_config (
     end
   end
 
-  always_ff @(posedge clk) begin
+  chebba_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (apply_table | writing),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (apply_table) begin
       cfg_table_address_q <= {address[4:0], 3'd0};
       cfg_table_data_q    <= word[0];
-    end else if (writing) begin
+    end else begin
       cfg_table_address_q <= {cfg_table_address_q[7:3], cfg_word_q};
       cfg_table_data_q    <= word[4'(cfg_word_q)];
     end

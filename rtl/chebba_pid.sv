@@ -300,6 +300,7 @@ module chebba_pid #(
   ) u_combiner (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .scan_en        (scan_en),
     .lk_valid       (lk_valid),
     .lk_part        (lk_part),
     .lk_first       (lk_first),
