@@ -82,7 +82,7 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # register cloning, clock tree, and setup and hold repair
 $(FLOW_DIR)/stamps/cts.md5: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/cts.tcl $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/cts.tcl flow/scripts/gated_trees.tcl flow/scripts/scan_restitch.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.md5
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log

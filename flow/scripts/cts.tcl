@@ -439,6 +439,11 @@ dict for {inst figures} $arrivals {
 }
 close $channel
 
+# scan chains by clock arrival
+source [file join [file dirname [info script]] scan_restitch.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # setup and hold repair
 # Both corners are loaded, so hold is repaired at the fast corner against
 # setup at the slow one.

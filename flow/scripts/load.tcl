@@ -54,6 +54,36 @@ proc free_name {kind base number} {
   return ${base}$number
 }
 
+# Split a scan order into chains of equal length, within one flip-flop,
+# moving the flip-flop after the reset synchronizer's pair in front of it
+# where a chain would otherwise end on the first stage.
+proc split_chains {order count sync_first} {
+  set lengths {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend lengths [expr {[llength $order] / $count + ($chain < [llength $order] % $count)}]
+  }
+  set end -1
+  foreach length $lengths {
+    incr end $length
+    if {[lindex $order $end] eq $sync_first} {
+      set moved [lindex $order [expr {$end + 2}]]
+      set order [lreplace $order [expr {$end + 2}] [expr {$end + 2}]]
+      set order [linsert $order $end $moved]
+    }
+  }
+  set chains {}
+  set start 0
+  foreach length $lengths {
+    set names [lrange $order $start [expr {$start + $length - 1}]]
+    if {[lindex $names end] eq $sync_first} {
+      error "chain [llength $chains] ends on the reset synchronizer's first stage"
+    }
+    lappend chains $names
+    incr start $length
+  }
+  return $chains
+}
+
 # Return the mean location of a list of loads, whose x and y stand at a
 # given index of each load and the one after it.
 proc centroid {loads {index 2}} {

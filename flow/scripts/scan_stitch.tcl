@@ -186,35 +186,8 @@ set scan_order [lsearch -all -inline -not -exact $scan_order $sync_second]
 set position [lsearch -exact $scan_order $sync_first]
 set scan_order [linsert $scan_order [expr {$position + 1}] $sync_second]
 
-# chain lengths
-set scan_lengths {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  lappend scan_lengths [expr {[llength $scan_order] / $scan_chain_count + ($chain < [llength $scan_order] % $scan_chain_count)}]
-}
-
-# Move the flip-flop after the synchronizer pair in front of it when a chain
-# would otherwise end on the first stage.
-set end -1
-foreach length $scan_lengths {
-  incr end $length
-  if {[lindex $scan_order $end] eq $sync_first} {
-    set moved [lindex $scan_order [expr {$end + 2}]]
-    set scan_order [lreplace $scan_order [expr {$end + 2}] [expr {$end + 2}]]
-    set scan_order [linsert $scan_order $end $moved]
-  }
-}
-
-# Split the order into chains.
-set scan_chains {}
-set chain_start 0
-foreach length $scan_lengths {
-  set chain_flops [lrange $scan_order $chain_start [expr {$chain_start + $length - 1}]]
-  if {[lindex $chain_flops end] eq $sync_first} {
-    error "chain [llength $scan_chains] ends on [$sync_first getName]"
-  }
-  lappend scan_chains $chain_flops
-  incr chain_start $length
-}
+# chains of equal length
+set scan_chains [split_chains $scan_order $scan_chain_count $sync_first]
 
 # stitching
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
