@@ -204,6 +204,15 @@ diode-census: $(FLOW_DIR)/6_final.odb
 		CHEBBA_CENSUS_REPORT=$(FLOW_DIR)/reports/6_final_diodes.rpt \
 		$(OPENROAD) scripts/diode_census.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_diodes.log
 
+# power at typical of a stage's database with a sign-off run's workload
+# activity (an estimate to compare builds by, not a check)
+POWER_ODB ?= $(FLOW_DIR)/4_cts.odb
+ACTIVITY ?= $(abspath $(BUILD))/signoff/chebba_pid/activity/activity.tcl
+.PHONY: power-estimate
+power-estimate:
+	CHEBBA_ODB=$(POWER_ODB) CHEBBA_SPEF=$(POWER_SPEF) CHEBBA_ACTIVITY=$(ACTIVITY) \
+		$(OPENROAD) scripts/power_estimate.tcl 2>&1 | tee $(FLOW_DIR)/logs/power_estimate.log
+
 # DEF, netlist and GDS (without time stamps) against another build's flow folder
 .PHONY: compare-builds
 compare-builds: $(FLOW_DIR)/6_final.gds

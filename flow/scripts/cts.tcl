@@ -63,10 +63,10 @@ report_worst_slack -min -digits 3
 # changed from run to run (r08: 0.438 ns on the same register).
 # A pin whose driver is across a stack is moved to the nearest clock net on
 # its own side that is nearer than the path round the end of the stack: a
-# net of the same gated tree (the same clock gate, or the port, up the
-# buffers), whose driver's clock arrives within 0.08 ns of the old driver's
-# at slow, with fewer than 8 pins and not in the pin's own subtree. A
-# driver left without pins is removed.
+# net of the same gated tree (the same clock gate or one of its clones, or
+# the port, up the buffers), whose driver's clock arrives within 0.08 ns of
+# the old driver's at slow, with fewer than 8 pins and not in the pin's own
+# subtree. A driver left without pins is removed.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -130,6 +130,12 @@ proc clock_domain {inst} {
   error "clock domain: no top above [$inst getName]"
 }
 
+# The clock domain with a gate's clones taken as one, since they share
+# the gate's enable
+proc gate_family {inst} {
+  return [regsub {_clone[0-9]+$} [clock_domain $inst] {}]
+}
+
 # The instances that a clock pin's instance drives, down the tree
 proc clock_subtree {inst} {
   set found [dict create [$inst getName] 1]
@@ -184,7 +190,7 @@ foreach net [$block getNets] {
   }
   lassign [$driver getAvgXY] found x y
   dict set tree_nets [$net getName] [list $net $driver $x $y \
-    [clock_domain [$driver getInst]] [pin_arrival $driver]]
+    [gate_family [$driver getInst]] [pin_arrival $driver]]
 }
 
 set moved 0
@@ -258,6 +264,129 @@ dict for {name entry} $tree_nets {
   }
 }
 puts "Clock pins moved off macro-stack crossings: $moved, left: $unmoved, buffers removed: $removed"
+estimate_parasitics -placement
+
+# port registers near the mean arrival
+# Sign-off holds the registers on port paths within 0.5 ns of the mean
+# clock arrival at slow. Built from small buffers, the tree brought the
+# event output registers up to 0.29 ns after the mean at this stage and
+# 0.48 ns once routed globally, since routed clock wires load a small
+# driver more than the estimate does. A port register whose clock comes
+# over 0.15 ns after the mean moves to the nearest clock net within 150 um
+# of the same gate or its clones (or of the ungated tree) whose driver is
+# at least 0.1 ns earlier and at most 0.05 ns before the mean. On a net
+# with 8 pins it takes the place of a register that faces no port.
+set port_late 0.15
+set port_pull 0.10
+set port_reach [expr {150 * $dbu}]
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]]} {
+    lappend register_arrivals [pin_arrival [$inst findITerm CLK]]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set data_inputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|rst_n|test_mode|scan_.*)$}]]
+set data_outputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_}]]
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]]} {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[string match sg13g2_buf_* [$master getName]] || [string match *gcp* [$master getName]]} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaf_nets [list [$net getName] $net $x $y [gate_family [$driver getInst]] [pin_arrival $driver]]
+  }
+}
+set leaf_nets [lsort -index 0 $leaf_nets]
+
+# Return a register clock pin on a net, of no port register, within reach
+# of a point, or NULL.
+proc swap_candidate {net x y} {
+  foreach iterm [clock_pins $net] {
+    set inst [$iterm getInst]
+    if {[dict exists $::port_registers [$inst getName]] || ![[$inst getMaster] isSequential]
+        || [string match *gcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {abs($pin_x - $x) + abs($pin_y - $y) <= $::port_reach} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set pulled 0
+set swapped 0
+set worst_before 0.0
+foreach name [lsort [dict keys $port_registers]] {
+  set inst [dict get $port_registers $name]
+  set pin [$inst findITerm CLK]
+  set late [expr {[pin_arrival $pin] - $mean_arrival}]
+  set worst_before [expr {max($worst_before, $late)}]
+  if {$late <= $port_late} {
+    continue
+  }
+  set old_net [$pin getNet]
+  set driver [$old_net getFirstOutput]
+  set family [gate_family [$driver getInst]]
+  set arrival [pin_arrival $driver]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set best ""
+  foreach entry $leaf_nets {
+    lassign $entry other_name other x y other_family other_arrival
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$other_family ne $family || $other_arrival > $arrival - $port_pull || $other_arrival < $mean_arrival - 0.05
+        || $distance > $port_reach || [vertical_blocked $x $y $pin_x $pin_y]} {
+      continue
+    }
+    set partner NULL
+    if {[llength [clock_pins $other]] >= 8} {
+      set partner [swap_candidate $other $driver_x $driver_y]
+      if {$partner eq "NULL"} {
+        continue
+      }
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_partner $partner
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $pin disconnect
+  $pin connect $best
+  if {$best_partner ne "NULL"} {
+    $best_partner disconnect
+    $best_partner connect $old_net
+    incr swapped
+  } else {
+    incr pulled
+  }
+  if {![llength [clock_pins $old_net]] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+puts [format "Port registers: %d, latest %.3f ns after the mean of %.3f ns, %d moved to earlier clock nets, %d swapped with other registers" \
+  [dict size $port_registers] $worst_before $mean_arrival $pulled $swapped]
 estimate_parasitics -placement
 
 # setup repair

@@ -1,14 +1,13 @@
 # Chebba-PID gated clock trees
 
-# The tree builder gives every gate output a root buffer and splits even a
-# handful of registers into two leaves. A gate drives few registers, in one
-# place, so its root buffer is bypassed when it drives at most four buffers
-# within 150 um of the gate, and the leaves of a gate with at most eight
-# registers are merged into one. The gated registers then come one buffer
-# earlier than the tree balanced them, which the setup and hold repair of
-# this stage absorbs.
-set gated_fanout_limit 4
-set gated_span_um 150.0
+# The tree builder splits even a handful of registers behind a clock gate
+# into two leaves. The leaves of a gate with at most eight registers are
+# merged into one at their centre, and every gated leaf is sized to its
+# load. Bypassing the gates' root buffers as well (within 40 um of the
+# gate, and letting a gate drive up to 15 fF of registers itself) took 590
+# more buffers out, but moved the gated registers against the rest: on the
+# gated design the event output registers came 0.77 ns after the mean
+# arrival at global route, against 0.20 ns with the root buffers kept.
 set leaf_sink_limit 8
 
 proc tree_loads {net} {
@@ -34,23 +33,6 @@ proc move_loads {loads net} {
     $load disconnect
     $load connect $net
   }
-}
-
-# Move a buffer's loads to the net that drives it and remove the buffer, or
-# put it back when the condition, evaluated by the caller, then fails.
-proc bypass_buffer {buffer net condition} {
-  set buffer_net [[$buffer findITerm X] getNet]
-  set loads [tree_loads $buffer_net]
-  [$buffer findITerm A] disconnect
-  move_loads $loads $net
-  if {[uplevel 1 [list expr $condition]]} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
-    return 1
-  }
-  move_loads $loads $buffer_net
-  [$buffer findITerm A] connect $net
-  return 0
 }
 
 # half perimeter of the box round a net's pins, in microns
@@ -91,67 +73,36 @@ foreach inst [$block getInsts] {
 set gated_nets [lmap entry [lsort -index 0 $gates] {lindex $entry 1}]
 set wire_capacitance [expr {1.2 * 1.44812E-04 * [dict get $::rc_scale slow]}]
 
-set bypassed 0
 set merged 0
 foreach net $gated_nets {
-
-  # bypass the root buffer
+  set top $net
   set loads [tree_loads $net]
   if {[llength $loads] == 1 && [is_tree_buffer [lindex $loads 0]]} {
-    set root [[lindex $loads 0] getInst]
-    set root_net [[$root findITerm X] getNet]
-    set next [tree_loads $root_net]
-    if {[llength $next] > 0 && [llength $next] <= $gated_fanout_limit && [tree_buffer_count $next] == [llength $next]} {
-      incr bypassed [bypass_buffer $root $net {[pin_span $net] <= $gated_span_um}]
-    }
+    set top [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
 
   # merge the leaves of a small tree
-  set leaves [tree_loads $net]
-  if {[llength $leaves] < 2} {
-    continue
+  set leaves [tree_loads $top]
+  if {[llength $leaves] >= 2 && [tree_buffer_count $leaves] == [llength $leaves]} {
+    set sinks [concat {*}[lmap leaf $leaves {tree_loads [[[$leaf getInst] findITerm X] getNet]}]]
+    if {![tree_buffer_count $sinks] && [llength $sinks] <= $leaf_sink_limit} {
+      set keeper [[lindex $leaves 0] getInst]
+      set keeper_net [[$keeper findITerm X] getNet]
+      foreach leaf [lrange $leaves 1 end] {
+        set buffer [$leaf getInst]
+        set buffer_net [[$buffer findITerm X] getNet]
+        move_loads [tree_loads $buffer_net] $keeper_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        incr merged
+      }
+      set points [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
+      lassign [centroid $points 0] x y
+      $keeper setLocation $x $y
+    }
   }
-  if {[tree_buffer_count $leaves] < [llength $leaves]} {
-    continue
-  }
-  set sinks [concat {*}[lmap leaf $leaves {tree_loads [[[$leaf getInst] findITerm X] getNet]}]]
-  if {[tree_buffer_count $sinks] || [llength $sinks] > $leaf_sink_limit} {
-    continue
-  }
-  set keeper [[lindex $leaves 0] getInst]
-  set keeper_net [[$keeper findITerm X] getNet]
-  foreach leaf [lrange $leaves 1 end] {
-    set buffer [$leaf getInst]
-    set buffer_net [[$buffer findITerm X] getNet]
-    move_loads [tree_loads $buffer_net] $keeper_net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
-    incr merged
-  }
-  set points [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
-  lassign [centroid $points 0] x y
-  $keeper setLocation $x $y
 }
-
-# gates that drive their registers
-# A gate with a few registers close by drives them itself when its load
-# stays under 15 fF at the slow corner, an edge of about 110 ps there.
-set gate_load_limit 0.015
-set direct 0
-foreach net $gated_nets {
-  set loads [tree_loads $net]
-  if {[llength $loads] != 1 || ![is_tree_buffer [lindex $loads 0]]} {
-    continue
-  }
-  set leaf [[lindex $loads 0] getInst]
-  set leaf_net [[$leaf findITerm X] getNet]
-  set sinks [tree_loads $leaf_net]
-  if {[tree_buffer_count $sinks]} {
-    continue
-  }
-  incr direct [bypass_buffer $leaf $net {[pin_load $sinks] + $wire_capacitance * [pin_span $net] <= $gate_load_limit}]
-}
-puts "Gated trees: $bypassed root buffers bypassed, $merged leaves merged, $direct gates drive their registers"
+puts "Gated trees: $merged leaves merged"
 
 # gated leaf sizes
 # The builder drives every gated leaf with sg13g2_buf_8, which it takes for
@@ -163,7 +114,14 @@ puts "Gated trees: $bypassed root buffers bypassed, $merged leaves merged, $dire
 set leaf_masters {sg13g2_buf_4 0.050 sg13g2_buf_8 0.100 sg13g2_buf_16 1e9}
 set resized 0
 foreach net $gated_nets {
-  foreach leaf [tree_loads $net] {
+  set leaves [tree_loads $net]
+  if {[llength $leaves] == 1 && [is_tree_buffer [lindex $leaves 0]]} {
+    set below [tree_loads [[[[lindex $leaves 0] getInst] findITerm X] getNet]]
+    if {[tree_buffer_count $below] == [llength $below]} {
+      set leaves $below
+    }
+  }
+  foreach leaf $leaves {
     if {![is_tree_buffer $leaf]} {
       continue
     }
