@@ -49,6 +49,34 @@ proc instance_states {} {
   return $states
 }
 
+# scan enable tree
+# The flow times scan_en as data, so that the shift paths see hold repair,
+# but sign-off holds it constant in both modes. In run r20 the first round
+# put a 0.89 ns delay cell on this tree for a hold miss at fast, which cost
+# 0.15 ns of setup at slow on 44 scan enable pins, and the second round
+# then stopped on that net (RSZ-0074). The tree's nets are left alone.
+set scan_enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend scan_enable_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      lappend pending $output
+    }
+  }
+}
+foreach net $scan_enable_nets {
+  $net setDoNotTouch 1
+}
+puts "Scan enable tree: [llength $scan_enable_nets] nets left alone"
+
 set before [instance_states]
 global_route -start_incremental
 
@@ -353,6 +381,9 @@ if {[dict size $touched] == 0} {
   check_supply_pins
 }
 
+foreach net $scan_enable_nets {
+  $net setDoNotTouch 0
+}
 write_db $flow_dir/$eco_out.odb
 
 # timing after the ECO
