@@ -161,10 +161,14 @@ Clocking and reset
 ------------------
 
 There is one clock, ``clk``, 7.5 ns in mission mode and 40 ns in scan
-shift. The RTL's 22 clock gates are ``sg13g2_slgcp_1`` cells behind the
+shift. The RTL's 282 clock gates are ``sg13g2_slgcp_1`` cells behind the
 wrapper ``chebba_clock_gate``, on each gain layer, on the threshold
-registers and on the pipeline stages that hold valid data, each with its
-test enable on ``scan_en``. The pass-through is not gated.
+registers, on the pipeline stages that hold valid data, on each of the 256
+buffer slots' flags, on the read header, the combiner sum, the result data
+and the table address and data, each with its test enable on ``scan_en``.
+The slot flags and the four groups after them were gated in release 1.1,
+from their activity on the workload (``runs/r19_gating.rst``). The
+pass-through is not gated.
 
 The reset is asserted asynchronously and released through the two-stage
 synchronizer ``chebba_reset_sync``. In test mode the synchronizer is
@@ -193,12 +197,25 @@ The ``clk`` pin has no port buffer, so the tree builder's root buffer is
 the first cell on the clock. From it the builder makes one tree for the six
 SRAMs and the clock gates and one for the registers that no gate drives,
 and each gate drives a separate tree below it. Leaf clusters hold at most
-8 registers within 50 um, because Liberty allows a fanout of 8 on the clock
+8 registers within 80 um, because Liberty allows a fanout of 8 on the clock
 too. The gates and SRAMs are clustered by 8 within 100 um, since the
 builder's default clusters of 4 on their tree can span the whole die. The
-tree wires take a buffer every 200 um, from ``sg13g2_buf_2`` to
-``sg13g2_buf_16``. A buffer every 100 um put so many buffers on the trunk
-to the register leaves that their arrival grew late.
+tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with
+``sg13g2_buf_8`` at the root and ``sg13g2_buf_4`` leaves, and without dummy
+loads. Given the whole buffer list, the builder took ``sg13g2_buf_16`` for
+every role, most of them driving under 40 fF, and that tree drew 31.5 mW
+in run r15. The tree wires take a buffer every 200 um. A buffer every
+100 um put so many buffers on the trunk to the register leaves that their
+arrival grew late.
+
+Below each clock gate the builder splits even a handful of registers into
+two leaves. The leaves of a gate with at most eight registers are merged
+into one at their centre, and every gated leaf takes the smallest of
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that keeps its edge
+near 100 ps at slow on its estimated load. The gates' root buffers stay:
+bypassing them moved the gated registers against the rest by enough to
+put the event output registers 0.77 ns after the mean once routed
+(``runs/r20_release.rst``).
 
 The SRAMs block Metal1 to Metal4, and the grid's Metal5 straps cross them,
 so no vertical clock wire passes over a macro: a branch that the builder
@@ -207,7 +224,8 @@ hundreds of micrometres longer, by a detour that the placement estimate
 does not see and whose length changes with the congestion at the column's
 end. After the builder, each clock pin whose driver lies across a stack
 moves to the nearest clock net on its own side that is nearer than the
-path round the stack: a net of the same gated tree, whose driver's clock
+path round the stack: a net of the same gated tree (the same gate or one
+of its clones, which share the enable), whose driver's clock
 arrives within 0.08 ns of the old driver's at slow, with fewer than 8 pins
 and outside the pin's own subtree. Buffers left driving nothing are
 removed. ``scripts/clock_spread.tcl`` routes a clock tree database
@@ -230,9 +248,24 @@ Clock wires longer than 300 um are then buffered, with ``sg13g2_buf_1`` and
 ``sg13g2_buf_2`` barred while the repair runs, because in run r04 the
 repair put ``sg13g2_buf_2`` cells on 400 fF leaf nets, which gave 1.3 ns
 edges once routed. The driver of each clock pin whose edge is still over
-120 ps at the slow corner becomes an ``sg13g2_buf_16``. The stage ends with
-setup repair, hold repair at the fast corner, and a check that stops it when
-the enable of a clock gate is untimed or misses hold.
+120 ps at the slow corner becomes an ``sg13g2_buf_16``.
+
+Sign-off holds the 610 registers on port paths within 0.5 ns of the mean
+clock arrival. A port register whose clock arrives over 0.15 ns after the
+mean at slow moves to the nearest clock net of its own gate family within
+150 um whose driver is at least 0.1 ns earlier, and on a net of 8 pins it
+takes the place of a register that faces no port.
+
+The scan chains, stitched by location at placement, are then reordered by
+clock arrival (``flow/scripts/scan_restitch.tcl``). A scan link whose
+capture clock comes later than an allowance taken from the tree (the first
+percentile of the links' own delay, less 0.04 ns) is taken out by reversing
+a run of up to 40 flip-flops or moving one to three of them up to 40
+places, where the wire allows. The scan taps are handed round, so that no
+net gains a load, and the chains keep their ports, their lengths and the
+rule for the reset synchronizer. The stage ends with setup repair, hold
+repair at the fast corner, and a check that stops it when the enable of a
+clock gate is untimed or misses hold.
 
 The route stage puts the clock on Metal4 and Metal5, whose resistance is a
 third of the lower layers', because some leaf nets must run around the
@@ -374,8 +407,8 @@ Stage              Target                Work
 =================  ====================  ==========================================================================================
 ``1_synth``        ``make synth``        ORFS synthesis, register names restored
 ``2_floorplan``    ``make floorplan``    One tie cell per tied pin, synthesis buffers removed, scan replacement, core and die, tracks, macros, pins, keep-out rings, pin bands, pass-through registers, power grid
-``3_place``        ``make place``        Port buffers, global placement, shared tie cells, read registers at the macro pins, clock gate and register cloning, scan chains, electrical and setup repair
-``4_cts``          ``make cts``          Clock tree, clock pins moved off macro-stack crossings, macro clocks, long-wire repair, leaf driver upsizing, setup and hold repair
+``3_place``        ``make place``        Port buffers, global placement, read registers at the macro pins, clock gate and register cloning, shared tie cells, scan chains, electrical and setup repair
+``4_cts``          ``make cts``          Clock tree, gated leaves merged and sized, clock pins moved off macro-stack crossings, port registers near the mean, macro clocks, long-wire repair, leaf driver upsizing, scan chains by clock arrival, setup and hold repair
 ``5_route``        ``make route``        Global route, macro pin buffers, repair at global route, antenna repair, detailed route, extraction
 ``5_eco``          ``make eco``          First repair round on the extracted wires, routing only the nets that it changed
 ``5_eco2``         ``make eco``          Second round, on the first round's wires
@@ -487,6 +520,12 @@ drive them, so cloning repeats, for up to six rounds, until no register is
 over. The stage stops if a register then drives more than 23 loads or an
 input is left floating, and checks the limit of 24 again at its end, after
 stitching.
+
+After cloning, the tied pins are gathered in groups of up to eight, the
+library's fanout limit: each group takes the nearest free pins within
+60 um of its first pin, on one tie cell at the group's centre. In run r15
+the 5,473 pins tied high needed 1,583 tie cells; the nearest-neighbour
+groups need 732.
 
 The place stage lists its clones in ``reports/3_clones.csv``, and
 ``make clone-table`` writes ``runs/clones.csv`` from both clone tables of a

@@ -350,8 +350,41 @@ the record that describes them.
      - 38,814
      - 1,158,285
      - ``r15_release.rst``
+   * - r19 clock gates for the slot flags and four held groups, through the clock tree stage, 3 threads
+     - df2359c (RTL)
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 33,201 placed
+     - 1,032,266
+     - ``r19_gating.rst``
+   * - r20 make signoff of 3c847a5 (gating, tie sharing, small-buffer tree, scan restitch), clean clone, 8 threads, continued at 415066e after the second ECO round stopped
+     - 415066e
+     - GDS, full sign-off run (SIGNOFF FAIL: clock fanout 16 of 8, port skew 0.585 ns)
+     - +0.168
+     - 0.000
+     - +0.038
+     - 0
+     - DRC_R20
+     - 36,221
+     - 1,096,741
+     - ``r20_release.rst``
+   * - r21 the same as r20, side by side with it: the same databases byte for byte
+     - 415066e
+     - GDS (own sign-off run not completed)
+     - +0.168
+     - 0.000
+     - +0.038
+     - 0
+     - --
+     - 36,221
+     - 1,096,741
+     - ``r20_release.rst``
 
-Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d and r10 to r18 give sign-off's figures;
+Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10 to r18 and r20 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

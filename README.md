@@ -10,6 +10,55 @@ through in two register stages. The block is hardened flat in IHP SG13G2 at
 133 MHz (7.5 ns) with one clock, full scan and clock gating, about 39,000
 placed standard cells and six SRAM macros.
 
+## Release 1.1, in progress
+
+**Release 1.1 is not declared, and the signed-off release stays 1.0.1.**
+Release 1.1 takes power and cells out of the same block with the same
+function, outline, constraints and sign-off. The stage inputs at commit
+415066e meet its power and cell aims, but `make signoff` of that commit
+fails on two items of the sign-off command (runs r20 and r21, record in
+[runs/r20_release.rst](runs/r20_release.rst)):
+
+| Figure | Aim of 1.1 | Release 1.0.1 (r15) | r20 and r21 |
+| --- | --- | --- | --- |
+| Power at typical, workload | at most 78.0 mW | 88.82 mW | 68.67 mW |
+| Clock network | at most 23.0 mW | 31.54 mW | 15.24 mW |
+| Standard cells, final | at most 36,500 | 38,814 | 36,221 |
+| Setup at slow | at least +0.05 ns | +0.129 ns | +0.168 ns |
+| Hold, every corner | at least +0.03 ns | +0.051 ns | +0.038 ns (scan shift at fast) |
+| Port skew, mission mode | at most 0.5 ns | 0.218 ns | **0.585 ns, fails** |
+| Liberty fanout on clock nets | at most 8 | 8 | **16 on one buffer, fails** |
+
+The changes, each judged at the clock tree stage and at global route:
+
+- Clock gates in the RTL for the 256 buffer slots' flags and four held
+  groups, from their activity on the workload
+  ([runs/r19_gating.rst](runs/r19_gating.rst)).
+- Tie cells shared by nearest neighbours after register cloning (731
+  instead of 1,583).
+- A clock tree of `sg13g2_buf_4` and `sg13g2_buf_8` without dummy loads
+  (r15's had 1,841 `sg13g2_buf_16` and 455 dummy loads), with the small
+  gated trees merged and the gated leaves sized to their load.
+- Scan chains restitched by clock arrival after the tree: hold cells on
+  scan data paths only fell from 133 to 49.
+- Port registers moved to earlier clock nets where their clock is late,
+  and macro-stack crossings mended across the clones of one gate.
+- The ECO leaves the `scan_en` tree alone, which sign-off holds constant.
+
+What is open in release 1.1:
+
+- Port skew: the event output registers at the left edge of the die are
+  clocked through a branch that crosses two SRAM bands, 0.585 ns after the
+  mean arrival at slow against 0.5 ns. The global-route estimate of the
+  same clock tree put them 0.20 ns after it.
+- One clock buffer drives 16 buffers, which the tree builder made below a
+  gate clone (`clkbuf_0_u_cluster.cl1_clk_clone14`).
+- `runs/signoff.csv` is still release 1.0.1's record, and the `record`
+  check of a 1.1 build fails on power, which moved by more than 2%.
+- Power recovery by downsizing after the ECO broke capacitance limits and
+  saved little, and an area-oriented carry tree cost the `rd` stage
+  slack; neither is in the flow.
+
 ## Release 1.0.1
 
 **Release 1.0.1 is commit 6dd5f6b** (tag `release-1.0.1`), the commit that
@@ -181,7 +230,14 @@ here in [runs/r10_closure.rst](runs/r10_closure.rst),
 
 ## RTL freeze
 
-The RTL is frozen at commit 3e18849, the last commit that changed `rtl/`.
+Release 1.1 changes the RTL at commit df2359c, for power: the 256 buffer
+slots' flags, the read header, the combiner sum, the result data and the
+table address and data each get a clock gate, from their activity on the
+workload ([runs/r19_gating.rst](runs/r19_gating.rst)). Releases 1.0 and
+1.0.1 have the RTL frozen at commit 3e18849, as described next.
+
+The RTL was frozen at commit 3e18849, the last commit that changed `rtl/`
+before release 1.1.
 The full passes r03 and r04 gave no reason for an RTL change. The th1 path
 that missed setup in r03 met it in r04, and r04's one failing setup path
 (`rd_layer_q` to `gs_gain_q`, -0.147 ns) had its launching register
@@ -191,6 +247,9 @@ matters. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
 ## Targets and results
+
+The figures below are those of release 1.0.1. Release 1.1's build is in
+the section on release 1.1 above.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -249,6 +308,7 @@ script passes.
 | `make interface-report` | Worst setup and hold slack of each interface on the final database, `build/flow/reports/6_final_interfaces.rpt` |
 | `make diode-census` | Each register's logic loads, scan load and antenna diodes, and the most diodes by span, `build/flow/reports/6_final_diodes.rpt` |
 | `make compare-builds OTHER=dir` | DEF, netlist and GDS (without time stamps) against the flow folder of another build |
+| `make power-estimate POWER_ODB=db [POWER_SPEF=spef] [ACTIVITY=file]` | Power estimate at typical of any stage's database with the workload activity of an earlier sign-off run (88.5 mW on r15's final database against sign-off's 88.82 mW); an estimate to compare builds by, not a check |
 | `make handoff` | Hand-off views in `build/handoff/` |
 | `make signoff` | The sign-off command and the own scripts on the final database |
 | `make test` | Everything that CI checks |
@@ -260,7 +320,11 @@ byte, and the same GDS apart from its time stamps (runs r15 and r16 at 8
 threads). Before release 1.0.1 only the DEF of the stages through the
 clock tree repeated, and the route stage gave a different database on
 each build (r11 against r12 and r13). Builds at different thread counts
-have not been compared since. `build/` may be a link to a folder elsewhere.
+have not been compared since, except that the clock tree stage of commit
+415066e gave the same `4_cts.odb` at 3, 4 and 8 threads. The two builds of
+415066e (runs r20 and r21, 8 threads) gave the same databases from
+`3_place.odb` to `6_final.odb`, `5_route_global.odb` included. `build/`
+may be a link to a folder elsewhere.
 
 ## Own checks
 
