@@ -368,18 +368,18 @@ the record that describes them.
      - 0.000
      - +0.038
      - 0
-     - DRC_R20
+     - DRC and LVS pass
      - 36,221
      - 1,096,741
      - ``r20_release.rst``
    * - r21 the same as r20, side by side with it: the same databases byte for byte
      - 415066e
-     - GDS (own sign-off run not completed)
+     - GDS, full sign-off run (SIGNOFF FAIL, as r20)
      - +0.168
      - 0.000
      - +0.038
      - 0
-     - --
+     - DRC and LVS pass
      - 36,221
      - 1,096,741
      - ``r20_release.rst``

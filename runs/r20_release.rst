@@ -303,14 +303,31 @@ The two builds gave byte-identical ``3_place.odb``, ``4_cts.odb``,
      - 8
      - **16, fails** (``clkbuf_0_u_cluster.cl1_clk_clone14/X``)
 
-Sign-off of r20 (``make signoff``): SIGNOFF FAIL (the verdict is filled in below when the run ends). The failing items are
-``electrical`` (fanout, one pin at every corner of both modes) and
-``clocks`` (port skew in mission mode at slow):
+Sign-off of r20 (``make signoff``) gave SIGNOFF FAIL with 26 checks
+passed, failed ``clocks``, ``electrical`` and ``record``, and ``lock``,
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` not applicable. DRC
+passed (the kit's deck, 2,518 s), and so did LVS, gate-level simulation,
+equivalence, power and IR drop (0.063%). Clock-pin slew is 95.9 ps at
+typical, the mean insertion 2.569 ns at slow, and port skew in scan shift
+0.738 ns against 1.2 ns. The record fails, as expected, on figures that
+moved by more than its bands (power 68.67 against 88.83 mW, cell area,
+synthesis cells, timed and excepted endpoints). The other two failing
+items are ``electrical`` (fanout, one pin at every corner of both modes)
+and ``clocks`` (port skew in mission mode at slow):
 
 .. code-block:: text
 
     fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_cluster.cl1_clk_clone14/X 16 (at most 8)
     fail port_skew/func/slow_1p08V_125C/clk: 0.58474 ns (at most 0.5), evt1_data_q[7]_reg/CLK at 3.154, mean 2.569; 29 of 610 port registers over
+
+Of the own scripts in r20's ``make signoff``, the hand-off views, stage
+report, interface report, scan shift simulation (8 chains of 686 and 687
+flip-flops), X check, register fanout (at most 19 loads), clock report,
+floorplan check and region density passed. The stage report's worst
+stages at slow are ``th1`` +0.168 ns, ``rd`` +0.199 ns and ``cl2``
++0.250 ns (r15: ``rd`` +0.129 ns, ``cl2`` +0.273 ns). The check tests gave 53 passed, 0 failed. r21's sign-off gave the same
+verdict, SIGNOFF FAIL with 26 checks passed (DRC and LVS among them) and
+the same three failed, and every own script passed there too.
 
 The fanout comes from the tree builder itself: in ``4_cts.odb`` the root
 buffer of the tree below ``u_cluster.u_cl1_gate.u_cell_clone14`` already

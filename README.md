@@ -17,7 +17,10 @@ Release 1.1 takes power and cells out of the same block with the same
 function, outline, constraints and sign-off. The stage inputs at commit
 415066e meet its power and cell aims, but `make signoff` of that commit
 fails on two items of the sign-off command (runs r20 and r21, record in
-[runs/r20_release.rst](runs/r20_release.rst)):
+[runs/r20_release.rst](runs/r20_release.rst)). The command passed 26
+checks on r20's database, DRC and LVS among them, and failed `clocks`,
+`electrical` and `record`; the record still holds release 1.0.1's
+figures.
 
 | Figure | Aim of 1.1 | Release 1.0.1 (r15) | r20 and r21 |
 | --- | --- | --- | --- |
