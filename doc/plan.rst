@@ -232,6 +232,33 @@ removed. ``scripts/clock_spread.tcl`` routes a clock tree database
 globally and prints the arrival spread that the detours leave; the figures
 of the change are in ``runs/r09_crossings.rst``.
 
+The 40 um channel between the SRAM column and the core's west edge holds
+the event output registers of that edge and their wires. It counts as no
+way past two or more macros that it runs beside: in run r20 and in two
+trials on its placement, the global router took every clock wire that had
+to pass beside both ``bank0_high`` and ``bank1_low`` round the far end of
+the column, up to 0.67 ns late at slow, while wires that passed beside one
+of them were routed in the channel. So the registers of that edge below
+the two bands take their clock from nets of the band below them, as any
+other pin across a stack does, from a driver whose clock arrives about
+0.2 ns earlier than the old driver's, since the old driver's wire to them
+was the longest of its branch. On r20's placement this put them at most
+0.13 ns after the mean at the clock tree stage, against 0.26 to 0.31 ns
+with the usual window about the old driver's arrival.
+
+After the long-wire repair, a clock pin that its driver reaches by neither
+L-shaped path without passing a macro (the repair places its buffers on
+the wire's Steiner tree, which runs across the macros) is driven through a
+buffer in the channel at the near end of the macros, one for each channel
+point and gate family. Where the old driver is a buffer that then drives
+only the channel buffer, the channel buffer takes its place, and buffers
+just after it whose loads lie within 200 um are taken out, so the path
+keeps its number of buffers or loses some. The tree builder can still
+give one buffer more than 8 loads (16 below one gate clone in run r20):
+after the builder and again after the clock edits, every clock net over 8
+loads behind a buffer is cut by location into groups of at most 8, each
+driven by a copy of the buffer.
+
 The tree reaches each SRAM through a chain of delay buffers that balances
 it against the registers. After a first setup repair, an SRAM whose read
 path has less setup slack than its inputs is clocked early by half the
@@ -408,7 +435,7 @@ Stage              Target                Work
 ``1_synth``        ``make synth``        ORFS synthesis, register names restored
 ``2_floorplan``    ``make floorplan``    One tie cell per tied pin, synthesis buffers removed, scan replacement, core and die, tracks, macros, pins, keep-out rings, pin bands, pass-through registers, power grid
 ``3_place``        ``make place``        Port buffers, global placement, read registers at the macro pins, clock gate and register cloning, shared tie cells, scan chains, electrical and setup repair
-``4_cts``          ``make cts``          Clock tree, gated leaves merged and sized, clock pins moved off macro-stack crossings, port registers near the mean, macro clocks, long-wire repair, leaf driver upsizing, scan chains by clock arrival, setup and hold repair
+``4_cts``          ``make cts``          Clock tree, gated leaves merged and sized, clock fanout split, clock pins moved off macro-stack crossings, port registers near the mean, macro clocks, long-wire repair, leaf driver upsizing, channel buffers, scan chains by clock arrival, setup and hold repair
 ``5_route``        ``make route``        Global route, macro pin buffers, repair at global route, antenna repair, detailed route, extraction
 ``5_eco``          ``make eco``          First repair round on the extracted wires, routing only the nets that it changed
 ``5_eco2``         ``make eco``          Second round, on the first round's wires

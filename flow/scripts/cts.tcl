@@ -66,7 +66,13 @@ report_worst_slack -min -digits 3
 # net of the same gated tree (the same clock gate or one of its clones, or
 # the port, up the buffers), whose driver's clock arrives within 0.08 ns of
 # the old driver's at slow, with fewer than 8 pins and not in the pin's own
-# subtree. A driver left without pins is removed.
+# subtree. A driver left without pins is removed. Where a closed channel
+# (see detour_length) is what puts the pin across, the new net's driver is
+# sought 0.2 ns earlier than the old one, since the old driver's wire to
+# the pin was the longest of its branch: on r20's placement the event
+# output registers below the west channel came 0.26 to 0.31 ns after the
+# mean at this stage with the 0.08 ns window about the old driver's
+# arrival, and at most 0.13 ns after it with the window 0.2 ns earlier.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -76,19 +82,52 @@ foreach inst [$block getInsts] {
 
 # The length of the shortest path between two points that goes round the
 # end of the macros lying between them, or 0 when a vertical path between
-# them, at some x between the two, passes no macro
-proc detour_length {xa ya xb yb} {
+# them, at some x between the two, passes no macro. A channel under 60 um
+# wide between the macros and the core's edge is no way past two or more
+# macros that it runs beside: in run r20, and in two trials on its
+# placement, the global router took every clock wire that had to pass the
+# 40 um channel at the core's west edge beside both bank0_high and
+# bank1_low (from y 691 to y 404 and below) round the far end of the
+# macros instead (guides out to x 864 and 878, up to 0.67 ns at slow),
+# while wires that passed beside one of them were routed in it.
+proc detour_length {xa ya xb yb {closed_name ""}} {
+  if {$closed_name ne ""} {
+    upvar 1 $closed_name closed
+    set closed 0
+  }
   set low [expr {min($ya, $yb)}]
   set high [expr {max($ya, $yb)}]
+  set core [[ord::get_db_block] getCoreArea]
+  set narrow [expr {60 * $::dbu}]
   set spans {}
+  set west_passed 0
+  set east_passed 0
+  set channel_west ""
+  set channel_east ""
   foreach box $::macro_boxes {
     if {[$box yMax] > $low && [$box yMin] < $high} {
       lappend spans [list [$box xMin] [$box xMax]]
+      if {[$box yMin] > $low && [$box yMax] < $high} {
+        if {[$box xMin] - [$core xMin] < $narrow} {
+          incr west_passed
+          set channel_west [expr {$channel_west eq "" ? [$box xMin] : min($channel_west, [$box xMin])}]
+        }
+        if {[$core xMax] - [$box xMax] < $narrow} {
+          incr east_passed
+          set channel_east [expr {$channel_east eq "" ? [$box xMax] : max($channel_east, [$box xMax])}]
+        }
+      }
     }
   }
-  # the run of abutting macro spans that covers the point furthest left
+  set west_closed [expr {$west_passed >= 2}]
+  set east_closed [expr {$east_passed >= 2}]
+  # the run of abutting macro spans that covers the point furthest left,
+  # or, where that point lies in a closed channel, the run beside it
   set spans [lsort -integer -index 0 $spans]
   set start [expr {min($xa, $xb)}]
+  if {$west_closed && $start < $channel_west} {
+    set start $channel_west
+  }
   set west ""
   set east ""
   foreach span $spans {
@@ -101,11 +140,16 @@ proc detour_length {xa ya xb yb} {
       set east $right
     }
   }
-  if {$east eq "" || $east < max($xa, $xb)} {
+  set end [expr {max($xa, $xb)}]
+  if {$east_closed && $end > $channel_east} {
+    set end $channel_east
+  }
+  if {$east eq "" || $east < $end} {
     return 0
   }
-  set round_west [expr {abs($xa - $west) + abs($xb - $west)}]
-  set round_east [expr {abs($xa - $east) + abs($xb - $east)}]
+  set round_west [expr {$west_closed ? 1e12 : abs($xa - $west) + abs($xb - $west)}]
+  set round_east [expr {$east_closed ? 1e12 : abs($xa - $east) + abs($xb - $east)}]
+  set closed [expr {$west_closed || $east_closed}]
   return [expr {($high - $low) + min($round_west, $round_east)}]
 }
 
@@ -195,6 +239,7 @@ foreach net [$block getNets] {
 
 set moved 0
 set unmoved 0
+set closed_shift 0.2
 dict for {name entry} $tree_nets {
   lassign $entry net driver driver_x driver_y domain arrival
   foreach pin [clock_pins $net] {
@@ -205,13 +250,14 @@ dict for {name entry} $tree_nets {
     if {![vertical_blocked $driver_x $driver_y $pin_x $pin_y]} {
       continue
     }
-    set detour [detour_length $driver_x $driver_y $pin_x $pin_y]
+    set detour [detour_length $driver_x $driver_y $pin_x $pin_y closed]
+    set shift [expr {$closed ? $closed_shift : 0.0}]
     set subtree [clock_subtree [$pin getInst]]
     set best ""
     set best_distance 0
     dict for {other other_entry} $tree_nets {
       lassign $other_entry other_net other_driver x y other_domain other_arrival
-      if {$other eq $name || $other_domain ne $domain || abs($other_arrival - $arrival) > 0.08
+      if {$other eq $name || $other_domain ne $domain || abs($other_arrival - ($arrival - $shift)) > 0.08
           || [llength [clock_pins $other_net]] >= 8 || [dict exists $subtree [[$other_driver getInst] getName]]
           || [vertical_blocked $x $y $pin_x $pin_y]} {
         continue
@@ -568,8 +614,252 @@ dict for {inst figures} $arrivals {
 }
 close $channel
 
+# clock wires round the macro stacks
+# The buffers that the repair puts on long clock wires stand on the wire's
+# Steiner tree, which runs across the macros. In run r20 it left wire11073
+# at (242, 691) driving wire11072 at (147, 404), across two SRAM bands: the
+# global router took that net round the far end of the bands (guides out to
+# x 864, 350 fF), and the event output registers behind it came 0.585 ns
+# after the mean arrival at sign-off, while the estimate here had them
+# 0.32 ns after it. A clock net whose driver reaches a pin by neither
+# L-shaped path without passing a macro gets a buffer in the channel at the
+# near end of the macros, 25 um beyond their edge and 10 um past them on
+# the pin's side, so that each part reaches its pins by an L-shaped path.
+# The macros' own clock pins, on their edges, are left as they are.
+# Where the old driver is a buffer that then drives only the channel
+# buffer, the channel buffer takes its place on the buffer's input net, so
+# that the path keeps its number of buffers. Pins of one gate (with its
+# clones, or of the ungated tree) that reach one channel point share one
+# channel buffer, so that one wire passes the channel: in a trial on r20's
+# placement two such wires were drawn from (343, 691) and (346, 695) to the
+# same point at (35, 423), and the global router took one of them through
+# the channel and the other round the far end (0.67 ns at slow). Where the
+# buffers that a channel buffer drives have their own loads within 200 um
+# of it, and these come to at most 8, the channel buffer drives them
+# itself, in the largest of their sizes: in r20's placement wire11072
+# stood 112 um from the channel point and its loads within 96 um of it.
+proc segment_blocked {xa ya xb yb} {
+  foreach box $::macro_boxes {
+    if {min($xa, $xb) < [$box xMax] && max($xa, $xb) > [$box xMin]
+        && min($ya, $yb) < [$box yMax] && max($ya, $yb) > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc l_blocked {xa ya xb yb} {
+  return [expr {([segment_blocked $xa $ya $xb $ya] || [segment_blocked $xb $ya $xb $yb])
+             && ([segment_blocked $xa $ya $xa $yb] || [segment_blocked $xa $yb $xb $yb])}]
+}
+
+# The point in the channel at the near end of the macro run between two
+# points, or {} where no run lies between them
+proc channel_point {xa ya xb yb} {
+  set low [expr {min($ya, $yb)}]
+  set high [expr {max($ya, $yb)}]
+  set spans {}
+  foreach box $::macro_boxes {
+    if {[$box yMax] > $low && [$box yMin] < $high} {
+      lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set start [expr {min($xa, $xb)}]
+  set run {}
+  foreach span $spans {
+    lassign $span left right bottom top
+    if {![llength $run]} {
+      if {$left <= $start && $right > $start} {
+        set run $span
+      }
+    } elseif {$left <= [lindex $run 1] && $right > [lindex $run 1]} {
+      lset run 1 $right
+      lset run 2 [expr {min([lindex $run 2], $bottom)}]
+      lset run 3 [expr {max([lindex $run 3], $top)}]
+    }
+  }
+  if {![llength $run]} {
+    return {}
+  }
+  lassign $run west east run_low run_high
+  set margin [expr {25 * $::dbu}]
+  # a channel closed to the way past (see detour_length) is not taken
+  set core [[ord::get_db_block] getCoreArea]
+  set west_passed 0
+  set east_passed 0
+  foreach box $::macro_boxes {
+    if {[$box yMin] > $low && [$box yMax] < $high} {
+      if {[$box xMin] - [$core xMin] < 60 * $::dbu} {
+        incr west_passed
+      }
+      if {[$core xMax] - [$box xMax] < 60 * $::dbu} {
+        incr east_passed
+      }
+    }
+  }
+  set round_west [expr {$west_passed >= 2 ? 1e12 : abs($xa - $west) + abs($xb - $west)}]
+  set round_east [expr {$east_passed >= 2 ? 1e12 : abs($xa - $east) + abs($xb - $east)}]
+  if {$round_west <= $round_east} {
+    set x [expr {$west - $margin}]
+  } else {
+    set x [expr {$east + $margin}]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}]
+  if {$yb < $ya} {
+    set y [expr {max($run_low, $yb) - 10 * $::dbu}]
+  } else {
+    set y [expr {min($run_high, $yb) + 10 * $::dbu}]
+  }
+  return [list $x $y]
+}
+
+set channel_master [[ord::get_db] findMaster sg13g2_buf_8]
+set channel_groups [dict create]
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach pin [clock_pins $net] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {![l_blocked $driver_x $driver_y $pin_x $pin_y]} {
+      continue
+    }
+    set point [channel_point $driver_x $driver_y $pin_x $pin_y]
+    if {[llength $point]} {
+      dict lappend channel_groups [list {*}$point [gate_family [$driver getInst]]] [list [$net getName] $pin]
+    }
+  }
+}
+
+# Remove a clock net's driver, and the buffers up its chain, while they
+# drive nothing.
+proc remove_idle_chain {net} {
+  while {$net ne "NULL" && [llength [clock_pins $net]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set channel_buffers 0
+set channel_bypassed 0
+set channel_merged 0
+set channel_reach [expr {200 * $dbu}]
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach key [dict keys $channel_groups] {
+  lassign $key channel_x channel_y family
+  set members [dict get $channel_groups $key]
+  set name [lindex $members 0 0]
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block $channel_master [free_name Inst clock_channel_ $channel_buffers]]
+  set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm X] connect $buffer_net
+  set names {}
+  set others {}
+  foreach member $members {
+    lassign $member member_name pin
+    lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    $pin disconnect
+    $pin connect $buffer_net
+    if {$member_name ne $name && $member_name ni $others} {
+      lappend others $member_name
+    }
+  }
+  [$buffer findITerm A] connect $net
+  $buffer setLocation $channel_x $channel_y
+  $buffer setPlacementStatus PLACED
+  incr channel_buffers
+  set note ""
+  # other drivers of the same gate family left driving nothing
+  foreach other $others {
+    set other_net [$block findNet $other]
+    if {$other_net ne "NULL"} {
+      append note ", also for $other"
+      remove_idle_chain $other_net
+    }
+  }
+  set old [$driver getInst]
+  if {[llength [clock_pins $net]] == 1 && [string match sg13g2_buf_* [[$old getMaster] getName]]} {
+    set input_net [[$old findITerm A] getNet]
+    set upper [$input_net getFirstOutput]
+    if {$upper ne "NULL"} {
+      lassign [$upper getAvgXY] found upper_x upper_y
+      if {![l_blocked $upper_x $upper_y $channel_x $channel_y]} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $input_net
+        append note ", in place of [$old getName]"
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $net
+        incr channel_bypassed
+      }
+    }
+  }
+  # The buffers that the channel buffer drives, where their own loads lie
+  # within reach of it and come to at most 8, are taken out.
+  set loads [clock_pins $buffer_net]
+  set taken {}
+  set count 0
+  foreach load $loads {
+    set next [$load getInst]
+    if {![string match sg13g2_buf_* [[$next getMaster] getName]]} {
+      incr count
+      continue
+    }
+    set next_loads [clock_pins [[$next findITerm X] getNet]]
+    set reach 0
+    foreach next_load $next_loads {
+      lassign [$next_load getAvgXY] found load_x load_y
+      set reach [expr {max($reach, abs($load_x - $channel_x) + abs($load_y - $channel_y))}]
+    }
+    if {$reach <= $channel_reach} {
+      lappend taken $next
+      incr count [llength $next_loads]
+    } else {
+      incr count
+    }
+  }
+  if {[llength $taken] && $count <= $leaf_sink_limit} {
+    foreach next $taken {
+      set next_net [[$next findITerm X] getNet]
+      foreach load [clock_pins $next_net] {
+        $load disconnect
+        $load connect $buffer_net
+      }
+      if {[lsearch $buffer_sizes [[$next getMaster] getName]] > [lsearch $buffer_sizes [[$buffer getMaster] getName]]} {
+        $buffer swapMaster [$next getMaster]
+      }
+      append note ", driving the loads of [$next getName]"
+      odb::dbInst_destroy $next
+      odb::dbNet_destroy $next_net
+      incr channel_merged
+    }
+  }
+  puts [format "Clock channel buffer %s at (%.0f, %.0f) on %s%s: %s" [$buffer getName] \
+    [expr {$channel_x / double($dbu)}] [expr {$channel_y / double($dbu)}] $name $note [join $names " "]]
+}
+puts "Clock channel buffers: $channel_buffers, $channel_bypassed of them in place of the buffer before, $channel_merged buffers after them taken out"
+detailed_placement
+estimate_parasitics -placement
+
 # scan chains by clock arrival
 source [file join [file dirname [info script]] scan_restitch.tcl]
+# the fanout limit once more, after the clock edits since the builder
+split_wide_clock_nets $leaf_sink_limit
 detailed_placement
 estimate_parasitics -placement
 

@@ -144,3 +144,75 @@ foreach net $gated_nets {
   }
 }
 puts "Gated leaves resized: $resized"
+
+# clock fanout
+# Liberty allows 8 loads on every net, the clock included. The tree
+# builder can still give one buffer more: in run r20 the buffer below one
+# clock gate clone drove 16 leaf buffers (clkbuf_0_u_cluster.cl1_clk_clone14,
+# at (1562, 599)). A clock net with more than 8 loads behind a buffer is
+# cut by location, along its longer side, into groups of at most 8, each
+# driven by a copy of the buffer at the group's centre and fed from the
+# buffer's own input net. A net over the limit behind anything other than
+# a buffer stops the stage.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  while {1} {
+    set wide {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [tree_loads $net]] <= $limit} {
+        continue
+      }
+      lappend wide [list [$net getName] $net $driver]
+    }
+    if {![llength $wide]} {
+      break
+    }
+    foreach entry [lsort -index 0 $wide] {
+      lassign $entry name net driver
+      set buffer [$driver getInst]
+      if {![is_tree_buffer $driver]} {
+        error "clock fanout: [$buffer getName] drives [llength [tree_loads $net]] clock pins, over $limit, and is no buffer"
+      }
+      set loads [tree_loads $net]
+      set points {}
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        lappend points [list $load [[$load getInst] getName] $x $y]
+      }
+      set xs [lmap point $points {lindex $point 2}]
+      set ys [lmap point $points {lindex $point 3}]
+      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 2 : 3}]
+      set points [lsort -integer -index $axis [lsort -index 1 $points]]
+      set groups [expr {int(ceil([llength $points] / double($limit)))}]
+      set input_net [[$buffer findITerm A] getNet]
+      set start 0
+      for {set group 0} {$group < $groups} {incr group} {
+        set size [expr {[llength $points] / $groups + ($group < [llength $points] % $groups)}]
+        set members [lrange $points $start [expr {$start + $size - 1}]]
+        incr start $size
+        lassign [centroid $members 2] x y
+        if {$group == 0} {
+          $buffer setLocation $x $y
+          continue
+        }
+        set copy [odb::dbInst_create $block [$buffer getMaster] [free_name Inst [$buffer getName]_split $group]]
+        set copy_net [odb::dbNet_create $block [free_name Net ${name}_split $group]]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        move_loads [lmap member $members {lindex $member 0}] $copy_net
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr split
+      }
+    }
+  }
+  puts "Clock nets split to $limit loads: $split buffers added"
+}
+split_wide_clock_nets $leaf_sink_limit
