@@ -14,23 +14,34 @@ placed standard cells and six SRAM macros.
 
 **Release 1.1 is not declared, and the signed-off release stays 1.0.1.**
 Release 1.1 takes power and cells out of the same block with the same
-function, outline, constraints and sign-off. The stage inputs at commit
-415066e meet its power and cell aims, but `make signoff` of that commit
-fails on two items of the sign-off command (runs r20 and r21, record in
-[runs/r20_release.rst](runs/r20_release.rst)). The command passed 26
-checks on r20's database, DRC and LVS among them, and failed `clocks`,
-`electrical` and `record`; the record still holds release 1.0.1's
-figures.
+function, outline, constraints and sign-off. Runs r20 and r21 (commit
+415066e) met its power and cell aims but failed two items of the sign-off
+command, port skew and the fanout of one clock buffer
+([runs/r20_release.rst](runs/r20_release.rst)). Commit d5fc107 changes the
+clock tree stage for both ([runs/r22_release.rst](runs/r22_release.rst)),
+and runs r22 and r23 build it.
 
-| Figure | Aim of 1.1 | Release 1.0.1 (r15) | r20 and r21 |
-| --- | --- | --- | --- |
-| Power at typical, workload | at most 78.0 mW | 88.82 mW | 68.67 mW |
-| Clock network | at most 23.0 mW | 31.54 mW | 15.24 mW |
-| Standard cells, final | at most 36,500 | 38,814 | 36,221 |
-| Setup at slow | at least +0.05 ns | +0.129 ns | +0.168 ns |
-| Hold, every corner | at least +0.03 ns | +0.051 ns | +0.038 ns (scan shift at fast) |
-| Port skew, mission mode | at most 0.5 ns | 0.218 ns | **0.585 ns, fails** |
-| Liberty fanout on clock nets | at most 8 | 8 | **16 on one buffer, fails** |
+Run r22, a clean clone of d5fc107 built by `make final gds` at 8 threads
+from r20's placed database, passes the three items that r20 failed or
+that the change moves: `signoff run --only clocks,electrical,power` gave
+PASS for each. Port skew in mission mode is 0.346 ns at slow (0.585 ns in
+r20), the widest clock fanout is 8, and power on the workload is
+68.19 mW, 14.85 mW of it in the clock network. The rest of the sign-off
+command, the record and the own scripts were not run on r22 in this work,
+and its twin build r23 was stopped in its route stage (reasons in the run
+record). So release 1.1 still needs a full `make signoff`, the record
+(`signoff run --record`) and two builds of the release commit.
+
+| Figure | Aim of 1.1 | Release 1.0.1 (r15) | r20 and r21 | r22 |
+| --- | --- | --- | --- | --- |
+| Power at typical, workload | at most 78.0 mW | 88.82 mW | 68.67 mW | 68.19 mW |
+| Clock network | at most 23.0 mW | 31.54 mW | 15.24 mW | 14.85 mW |
+| Standard cells, final | at most 36,500 | 38,814 | 36,221 | 36,156 |
+| Setup at slow | at least +0.05 ns | +0.129 ns | +0.168 ns | +0.190 ns (flow's ECO figure) |
+| Hold, every corner | at least +0.03 ns | +0.051 ns | +0.038 ns (scan shift at fast) | +0.042 ns (flow's ECO figure) |
+| Port skew, mission mode | at most 0.5 ns | 0.218 ns | **0.585 ns, fails** | 0.346 ns |
+| Port skew, scan shift | at most 1.2 ns | 0.479 ns | 0.738 ns | 0.602 ns |
+| Liberty fanout on clock nets | at most 8 | 8 | **16 on one buffer, fails** | 8 |
 
 The changes, each judged at the clock tree stage and at global route:
 
@@ -43,21 +54,29 @@ The changes, each judged at the clock tree stage and at global route:
   (r15's had 1,841 `sg13g2_buf_16` and 455 dummy loads), with the small
   gated trees merged and the gated leaves sized to their load.
 - Scan chains restitched by clock arrival after the tree: hold cells on
-  scan data paths only fell from 133 to 49.
+  scan data paths only fell from 133 to 49 (r20).
 - Port registers moved to earlier clock nets where their clock is late,
   and macro-stack crossings mended across the clones of one gate.
 - The ECO leaves the `scan_en` tree alone, which sign-off holds constant.
+- Clock nets over 8 loads split by location after the tree builder.
+- The 40 um channel at the core's west edge is no way past two SRAM
+  bands for a clock wire: the event output registers below the bands take
+  their clock from the band below them, and clock pins that their driver
+  reaches by no L-shaped path after the long-wire repair get a buffer at
+  the end of the macros.
 
 What is open in release 1.1:
 
-- Port skew: the event output registers at the left edge of the die are
-  clocked through a branch that crosses two SRAM bands, 0.585 ns after the
-  mean arrival at slow against 0.5 ns. The global-route estimate of the
-  same clock tree put them 0.20 ns after it.
-- One clock buffer drives 16 buffers, which the tree builder made below a
-  gate clone (`clkbuf_0_u_cluster.cl1_clk_clone14`).
-- `runs/signoff.csv` is still release 1.0.1's record, and the `record`
-  check of a 1.1 build fails on power, which moved by more than 2%.
+- The full sign-off run (DRC, LVS, timing at sign-off's extraction,
+  gate-level simulation, equivalence, IR drop), the own scripts and the
+  record on a build of d5fc107, then `runs/signoff.csv` renewed and two
+  `make signoff` builds of the release commit. `runs/signoff.csv` is
+  still release 1.0.1's record.
+- The 40 um channel at the core's west edge is closed to clock wires past
+  two SRAM bands by a rule drawn from this floorplan's routes (r20 and
+  two trials); the 0.2 ns earlier window for pins so moved was set from
+  one trial's estimate. The moved registers now come early
+  (`evt1_data_q[53]`, 0.346 ns before the mean at slow).
 - Power recovery by downsizing after the ECO broke capacitance limits and
   saved little, and an area-oriented carry tree cost the `rd` stage
   slack; neither is in the flow.
