@@ -383,16 +383,16 @@ the record that describes them.
      - 36,221
      - 1,096,741
      - ``r20_release.rst``
-   * - r22 make final gds of d5fc107 (clock fanout split, west channel closed past two bands, channel buffers), clean clone, 8 threads, from r20's placed database; sign-off's clocks, electrical and power checks only
+   * - r22 make final gds of d5fc107 (clock fanout split, west channel closed past two bands, channel buffers), clean clone, 8 threads, from r20's placed database; then signoff run --only clocks,electrical,power and signoff run --record
      - d5fc107
-     - GDS, partial sign-off run (clocks, electrical, power pass: port skew 0.346 ns, fanout 8, 68.19 mW)
+     - GDS, sign-off run with ``--record`` (SIGNOFF PASS, 28 passed: port skew 0.346 ns, fanout 8, 68.19 mW)
      - +0.190
      - 0.000
-     - +0.042
+     - +0.041
      - 0
-     - not run
+     - DRC and LVS pass
      - 36,156
-     - not measured
+     - 1,095,526
      - ``r22_release.rst``
    * - r23 make signoff of d5fc107, side by side with r22; stopped in its route stage to leave the machine to r22
      - d5fc107
@@ -407,7 +407,7 @@ the record that describes them.
      - ``r22_release.rst``
 
 Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10 to r18 and r20 give sign-off's figures;
-r22 gives the flow's own figures after its second ECO round;
+r22 gives sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

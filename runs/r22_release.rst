@@ -164,11 +164,7 @@ r22's at 8 threads gave byte-identical ``5_route_global.odb`` and
 r23 was stopped in its route stage at 00:08, after the trials w7 and w8
 were found still running their route and ECO stages at 7 threads each
 beside r22 and r23 (30 threads on 15 cores for about 80 minutes); w7 and
-w8 were stopped too, and r22 kept the machine. r22's script was to run
-``signoff run --record`` after ``make final gds``; that run would not have
-ended before this work had to land, so it was not started, and
-``signoff run --only clocks,electrical,power`` ran on r22's database
-instead.
+w8 were stopped too, and r22 kept the machine.
 
 Sign-off command on r22's database, ``signoff run --only
 clocks,electrical,power -D flow=<r22>/build/flow`` from r22's clean clone
@@ -244,10 +240,17 @@ a net of the band, comes 0.346 ns before the mean (typical 0.215 ns, fast
      - 16, fails
      - 8
 
-Not run on r22: the rest of the sign-off command (DRC, LVS, timing at
-sign-off's extraction, gate-level simulation, equivalence, IR drop, the
-record) and the own scripts of ``make signoff``. ``runs/signoff.csv`` is
-still release 1.0.1's record.
+Then ``signoff run --record -D flow=<r22>/build/flow`` from r22's clean
+clone at 14 jobs gave **SIGNOFF PASS** with 28 checks passed, DRC
+(2,264 s with the kit's deck) and LVS among them, and wrote
+``runs/signoff.csv``. Its timing at sign-off's extraction: setup +0.1898
+ns at slow (``u_cluster.th1_lcode_q[0]_reg/D``), hold +0.0415 ns at fast
+in mission mode (``trk_in_data[99]`` to ``in_beat0_q[99]``) and +0.0535 ns
+at fast in scan shift. The own scripts of ``make signoff`` were run on
+r22's database by hand, as the make target runs them: stage report,
+interface report, scan shift simulation, X check, register fanout (at
+most 19 loads), clock report, floorplan check, region density and the 53
+check tests all passed. The hand-off views were not built.
 
 .. image:: img/r22_6_final.png
    :width: 100%

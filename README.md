@@ -22,23 +22,25 @@ clock tree stage for both ([runs/r22_release.rst](runs/r22_release.rst)),
 and runs r22 and r23 build it.
 
 Run r22, a clean clone of d5fc107 built by `make final gds` at 8 threads
-from r20's placed database, passes the three items that r20 failed or
-that the change moves: `signoff run --only clocks,electrical,power` gave
-PASS for each. Port skew in mission mode is 0.346 ns at slow (0.585 ns in
-r20), the widest clock fanout is 8, and power on the workload is
-68.19 mW, 14.85 mW of it in the clock network. The rest of the sign-off
-command, the record and the own scripts were not run on r22 in this work,
-and its twin build r23 was stopped in its route stage (reasons in the run
-record). So release 1.1 still needs a full `make signoff`, the record
-(`signoff run --record`) and two builds of the release commit.
+from r20's placed database, gave **SIGNOFF PASS** with 28 checks passed under
+`signoff run --record`, DRC (2,264 s) and LVS among them, and every own
+script of `make signoff` except the hand-off views passed on its database
+(check tests 53 of 53). Port skew in mission mode is 0.346 ns at slow
+(0.585 ns in r20), the widest clock fanout is 8, setup +0.190 ns at slow
+and hold +0.041 ns at fast, and power on the workload 68.19 mW, 14.85 mW
+of it in the clock network. `runs/signoff.csv` is now r22's record. Its
+twin build r23 was stopped in its route stage (reasons in the run record),
+so two identical builds of these stage inputs, and `make signoff` from a
+clean checkout of the release commit, are still to run before release 1.1
+is declared.
 
 | Figure | Aim of 1.1 | Release 1.0.1 (r15) | r20 and r21 | r22 |
 | --- | --- | --- | --- | --- |
 | Power at typical, workload | at most 78.0 mW | 88.82 mW | 68.67 mW | 68.19 mW |
 | Clock network | at most 23.0 mW | 31.54 mW | 15.24 mW | 14.85 mW |
 | Standard cells, final | at most 36,500 | 38,814 | 36,221 | 36,156 |
-| Setup at slow | at least +0.05 ns | +0.129 ns | +0.168 ns | +0.190 ns (flow's ECO figure) |
-| Hold, every corner | at least +0.03 ns | +0.051 ns | +0.038 ns (scan shift at fast) | +0.042 ns (flow's ECO figure) |
+| Setup at slow | at least +0.05 ns | +0.129 ns | +0.168 ns | +0.190 ns |
+| Hold, every corner | at least +0.03 ns | +0.051 ns | +0.038 ns (scan shift at fast) | +0.041 ns (func at fast) |
 | Port skew, mission mode | at most 0.5 ns | 0.218 ns | **0.585 ns, fails** | 0.346 ns |
 | Port skew, scan shift | at most 1.2 ns | 0.479 ns | 0.738 ns | 0.602 ns |
 | Liberty fanout on clock nets | at most 8 | 8 | **16 on one buffer, fails** | 8 |
@@ -59,6 +61,16 @@ The changes, each judged at the clock tree stage and at global route:
   and macro-stack crossings mended across the clones of one gate.
 - The ECO leaves the `scan_en` tree alone, which sign-off holds constant.
 - Clock nets over 8 loads split by location after the tree builder.
+- The 40 um channel at the core's west edge is no way past two SRAM
+  bands for a clock wire: the event output registers below the bands take
+  their clock from the band below them, and clock pins that their driver
+  reaches by no L-shaped path after the long-wire repair get a buffer at
+  the end of the macros.
+
+What is open in release 1.1:
+
+- Two `make signoff` builds of the release commit from clean checkouts,
+  which must give the same databases, and the README's declaration.
 - The 40 um channel at the core's west edge is no way past two SRAM
   bands for a clock wire: the event output registers below the bands take
   their clock from the band below them, and clock pins that their driver
