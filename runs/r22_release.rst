@@ -246,8 +246,8 @@ clone at 14 jobs gave **SIGNOFF PASS** with 28 checks passed, DRC
 ``runs/signoff.csv``. Its timing at sign-off's extraction: setup +0.1898
 ns at slow (``u_cluster.th1_lcode_q[0]_reg/D``), hold +0.0415 ns at fast
 in mission mode (``trk_in_data[99]`` to ``in_beat0_q[99]``) and +0.0535 ns
-at fast in scan shift. The own scripts of ``make signoff`` were run on
-r22's database by hand, as the make target runs them: stage report,
+at fast in scan shift. The own scripts of ``make signoff`` ran on
+r22's database separately, with the commands that the make target uses: stage report,
 interface report, scan shift simulation, X check, register fanout (at
 most 19 loads), clock report, floorplan check, region density and the 53
 check tests all passed. The hand-off views were not built.
