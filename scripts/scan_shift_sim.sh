@@ -35,14 +35,14 @@ fi
 for tool in python3 verilator yosys; do
   command -v $tool > /dev/null || give_up "missing tool $tool"
 done
-for file in "$netlist" "$chains" "$root/tests/scan/scan_shift_tb.sv" \
+for file in "$netlist" "$chains" "$root/tests/scan/scan_shift_tb.sv" "$root/scripts/scan_chains.py" \
     "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
     "$sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
     "$sram_lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib"; do
   [ -f "$file" ] || give_up "missing file $file"
 done
 mkdir -p "$work"
-(cd "$work" && rm -rf obj netlist.v plusargs.txt chain_check.txt write_netlist.log cells.log macros.log build.log run.log)
+(cd "$work" && rm -rf obj netlist.v plusargs.txt chain_check.txt order_check.txt write_netlist.log cells.log macros.log build.log run.log)
 echo "netlist: $netlist"
 echo "chains: $chains"
 echo "work folder: $work"
@@ -59,69 +59,9 @@ if [[ $netlist == *.odb ]]; then
   netlist=$work/netlist.v
 fi
 
-# Read the chain list and compare it with the netlist's scan flip-flops. A
-# flip-flop off the chains passes only as a clone of a listed one that takes
-# the same scan data, so that it holds the same bits after every shift.
-python3 - "$netlist" "$chains" "$chain_count" > "$work/plusargs.txt" 2> "$work/chain_check.txt" << 'EOF'
-import re
-import sys
-
-netlist_file, chains_file, chain_count = sys.argv[1], sys.argv[2], int(sys.argv[3])
-problems = []
-
-# chain list
-lengths = {}
-listed = {}
-chain = None
-for line in open(chains_file):
-    words = line.split()
-    if not words or words[0].startswith("#"):
-        continue
-    if words[0] == "chain":
-        chain = int(words[1])
-        lengths[chain] = int(words[2])
-        listed[chain] = []
-    elif chain is None:
-        problems.append(f"{words[0]} is listed before any chain")
-    else:
-        listed[chain].append(words[0])
-if len(lengths) != chain_count:
-    problems.append(f"the list has {len(lengths)} chains, expected {chain_count}")
-for chain in range(chain_count):
-    if chain not in lengths:
-        problems.append(f"chain {chain} is missing from the list")
-    elif lengths[chain] < 1 or len(listed[chain]) != lengths[chain]:
-        problems.append(f"chain {chain} lists {len(listed[chain])} flip-flops for a length of {lengths[chain]}")
-
-# scan data net of every scan flip-flop in the netlist
-scan_data = {}
-instance = re.compile(r"^ *sg13g2_sdf\w+ +\\?(\S+) +\((.*?)\);", re.M | re.S)
-for found in instance.finditer(open(netlist_file).read()):
-    pin = re.search(r"\.SCD\(([^()]*)\)", found.group(2))
-    scan_data[found.group(1)] = pin.group(1).strip() if pin else ""
-
-on_chains = [name for chain in sorted(listed) for name in listed[chain]]
-if len(set(on_chains)) != len(on_chains):
-    problems.append(f"{len(on_chains) - len(set(on_chains))} flip-flops are listed twice")
-missing = [name for name in on_chains if name not in scan_data]
-if missing:
-    problems.append(f"{len(missing)} listed flip-flops are not in the netlist, among them {missing[0]}")
-clones = 0
-for name in sorted(set(scan_data) - set(on_chains)):
-    original = re.sub(r"_clone\d+$", "", name)
-    if original != name and original in scan_data and scan_data[original] == scan_data[name]:
-        clones += 1
-    else:
-        problems.append(f"{name} is on no chain")
-
-print(f"scan flip-flops: {len(scan_data)}, {len(on_chains)} on chains, {clones} clones beside their originals",
-      file=sys.stderr)
-for problem in problems[:10]:
-    print(problem, file=sys.stderr)
-for chain in range(chain_count):
-    print(f"+length{chain}={lengths.get(chain, 0)}")
-sys.exit(3 if problems else 0)
-EOF
+# Compare the chain list with the netlist's scan flip-flops.
+python3 "$root/scripts/scan_chains.py" members "$netlist" "$chains" "$chain_count" \
+  > "$work/plusargs.txt" 2> "$work/chain_check.txt"
 status=$?
 cat "$work/chain_check.txt"
 if [ $status -eq 3 ]; then
@@ -131,6 +71,20 @@ elif [ $status -ne 0 ]; then
   give_up "the chain list could not be read"
 fi
 echo "chain lengths: $(sed 's/^+length[0-9]*=//' "$work/plusargs.txt" | tr '\n' ' ')"
+
+# Trace the scan links of every chain and compare their order with the list.
+# A chain out of order still shifts, so the bench cannot see it.
+python3 "$root/scripts/scan_chains.py" order "$netlist" "$chains" "$chain_count" > "$work/order_check.txt" 2>&1
+status=$?
+cat "$work/order_check.txt"
+out_of_order=$(sed -n 's/^chain \([0-9]*\): .* is fed by .*/\1/p' "$work/order_check.txt" | sort -un | paste -sd ' ')
+
+# Accept the result only when the exit status agrees with the lines.
+expected=0
+[ -z "$out_of_order" ] || expected=3
+if [ $status -ne $expected ] || ! grep -q '^scan order: ' "$work/order_check.txt"; then
+  give_up "the scan order could not be traced"
+fi
 
 # cell models
 # Yosys builds the cells from their Liberty functions. It leaves out the
@@ -178,10 +132,18 @@ start=$SECONDS
 timeout 300 "$work/obj/scan_shift_tb" $(cat "$work/plusargs.txt") +seed="$seed" 2>&1 | tee "$work/run.log"
 status=${PIPESTATUS[0]}
 echo "simulated in $((SECONDS - start)) s"
+shifted=no
 if [ "$status" -eq 0 ] && grep -q '^BENCH PASS' "$work/run.log"; then
-  exit 0
+  shifted=yes
+elif ! grep -Eq '^scan: [0-9]+ passed, [1-9][0-9]* failed' "$work/run.log"; then
+  give_up "the bench stopped with status $status and no result"
 fi
-if grep -Eq '^scan: [0-9]+ passed, [1-9][0-9]* failed' "$work/run.log"; then
+
+# Count a chain out of list order as failed, whatever its shift result.
+if [ -n "$out_of_order" ]; then
+  failed=$( (printf '%s\n' $out_of_order; sed -n 's/^chain \([0-9]*\): .*FAIL.*/\1/p' "$work/run.log") | sort -u | wc -l)
+  echo "chains out of list order: $out_of_order"
+  echo "scan: $((chain_count - failed)) passed, $failed failed"
   exit 1
 fi
-give_up "the bench stopped with status $status and no result"
+[ $shifted = yes ]

@@ -5,7 +5,15 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_dir=${FLOW_DIR:-$root/build/flow}
 good=${1:-$flow_dir/3_place.odb}
-chains=${2:-$flow_dir/reports/scan_chains.txt}
+
+# Compare the placement with its own chain list. The clock tree stage saves
+# that list before it restitches the chains, so a copy older than the
+# placement is stale.
+chains=$flow_dir/reports/scan_chains.txt
+if [ "$flow_dir/reports/3_place_scan_chains.txt" -nt "$good" ]; then
+  chains=$flow_dir/reports/3_place_scan_chains.txt
+fi
+chains=${2:-$chains}
 work=${SCAN_TEST_DIR:-$flow_dir/scan_tests}
 simulate=$root/scripts/scan_shift_sim.sh
 passed=0
@@ -68,6 +76,13 @@ check_case cut_link cut 3 1 "^scan: 7 passed, 1 failed"
 grep -q "^chain 3: .*FAIL" "$work/cut_link.log" || result fail "cut_link chain" "chain 3 did not fail"
 check_case skipped_flop skip 5 1 "^scan: 7 passed, 1 failed"
 grep -q "^chain 5: .*FAIL" "$work/skipped_flop.log" || result fail "skipped_flop chain" "chain 5 did not fail"
+
+# two flip-flops in the opposite order, which shift like the list
+check_case swapped_flops swap 4 1 "^scan: 7 passed, 1 failed"
+grep -q "^chain 4: .* is fed by" "$work/swapped_flops.log" || result fail "swapped_flops chain" "chain 4 was not out of order"
+if grep -v "^chain 4: " "$work/swapped_flops.log" | grep -q " is fed by "; then
+  result fail "swapped_flops other chains" "another chain was out of order"
+fi
 
 # flip-flops beside the chains
 check_case stray_flop stray 1 1 "_stray is on no chain"

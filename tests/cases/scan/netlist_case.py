@@ -4,7 +4,7 @@
 import re
 import sys
 
-modes = ("cut", "skip", "stray", "clone")
+modes = ("cut", "skip", "swap", "stray", "clone")
 if len(sys.argv) != 6 or sys.argv[4] not in modes:
     sys.exit(f"usage: netlist_case.py NETLIST CHAINS OUTPUT {'|'.join(modes)} CHAIN")
 netlist_file, chains_file, output_file, mode, chain = sys.argv[1:]
@@ -75,6 +75,18 @@ elif mode == "skip":
     start, end = instance_span(following)
     text = text[:start] + with_pin(text[start:end], "SCD", previous_net) + text[end:]
     print(f"chain {chain}: {target} bypassed, {following} now follows {flops[middle - 1]}")
+elif mode == "swap":
+    # Exchange the middle flip-flop with the one after it, so that the chain
+    # keeps its length and only its order differs from the list.
+    following = flops[middle + 1]
+    next_after = flops[middle + 2]
+    target_data = pin_net(target, "SCD")
+    target_output = pin_net(target, "Q")
+    following_output = pin_net(following, "Q")
+    for name, net in ((following, target_data), (target, following_output), (next_after, target_output)):
+        start, end = instance_span(name)
+        text = text[:start] + with_pin(text[start:end], "SCD", net) + text[end:]
+    print(f"chain {chain}: {following} now shifts ahead of {target}")
 elif mode == "stray":
     # Add a flip-flop that no chain passes through.
     text = text[:end] + with_pin(copy_of(target, target + "_stray"), "SCD", "1'b0") + text[end:]

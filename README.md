@@ -377,7 +377,7 @@ the latest stage under `build/flow`.
 | `scripts/register_fanout.tcl` | Loads of every register, counted through buffers and inverters, against the limit of 24 (the reset synchronizer is outside the rule) |
 | `scripts/clock_spread.tcl` | Clock arrival about the mean at slow after a global route of a clock tree database with the route stage's settings: the spread, the pins beyond 0.4 ns, and the ingress and event output registers; an estimate for judging a tree before routing, with no rule of its own |
 | `scripts/clock_report.tcl` | Clock insertion delay and skew of flip-flops, buffer macros and table macros at the slow and fast corners, and utilization |
-| `scripts/scan_shift_sim.sh` | Shifts two patterns through every scan chain of a netlist and checks them at `scan_out` after exactly the chain length |
+| `scripts/scan_shift_sim.sh` | Traces each scan link of a netlist back through buffers and delay cells to the flip-flop before it and fails a chain whose order differs from `reports/scan_chains.txt`, then shifts two patterns through every chain and checks them at `scan_out` after exactly the chain length |
 | `scripts/compare_builds.py` | DEF, netlist and GDS of two builds' flow folders, the GDS with its time stamps set aside (`make compare-builds OTHER=dir`) |
 | `scripts/diode_census.tcl` | Logic loads, scan load and antenna diodes of every register, and the most diodes by span of the loads; flow data for the cloning budget, with no rule of its own |
 | `scripts/xcheck_sim.sh` | Four-state Icarus simulation of the RTL and a netlist from an all-unknown start: after reset `trk_in_ready` and `res_valid` must be known and `res_data` must hold 0 until the first result |
