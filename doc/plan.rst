@@ -403,6 +403,15 @@ each lane channel is (1,088.64 - 475.12) / 2 = 306.76 um high. The
 floorplan script computes these figures from the synthesized netlist and
 prints them.
 
+The outline is held at these figures after the RTL freeze, so that an RTL
+change leaves the block's outline and pins as they are. The floorplan
+script keeps 144 pairs of rows and prints beside them the outline that the
+netlist would give at 52%. After scan replacement, the netlist of release
+1.1, with its clock gates, has 6,575 um2 less standard-cell area than that
+of release 1.0.1 (floorplan logs of runs r15 and r24). At 52% it would
+give a die of 1,765.92 x 1,103.76 um, and in the held outline it starts
+at 51.43%.
+
 Power grid
 ~~~~~~~~~~
 

@@ -98,16 +98,25 @@ set site_width 0.48
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set linear [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
+set derived_pairs [expr {round($core_height / (2 * $row_height))}]
+
+# Hold the outline of the RTL freeze, 144 pairs of rows, for later RTL
+# changes, so that the block keeps its outline and pins. The outline that
+# this netlist would give is printed beside it.
+set frozen_pairs 144
+set core_height [expr {$frozen_pairs * 2 * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [snap_down [expr {$aspect * $die_height}] $site_width]
 set core_width [expr {$die_width - 2 * $margin_x}]
+set derived_height [expr {$derived_pairs * 2 * $row_height + 2 * $margin_y}]
+set derived_width [snap_down [expr {$aspect * $derived_height}] $site_width]
 puts "Floorplan derivation"
 puts [format "  standard cells          %8d  %12.1f um2  (%d scan flip-flops)" $cell_count $cell_area $flop_count]
 puts [format "  macros                  %8d  %12.1f um2" $macro_count $macro_area]
 puts [format "  core at %.0f%%                    %12.1f um2" [expr {100 * $utilization}] $core_area]
-puts [format "  core                    %9.2f x %8.2f um" $core_width $core_height]
-puts [format "  die                     %9.2f x %8.2f um  (aspect %.4f)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "  die at %.0f%%              %9.2f x %8.2f um  (%d pairs of rows)" [expr {100 * $utilization}] $derived_width $derived_height $derived_pairs]
+puts [format "  core, frozen            %9.2f x %8.2f um  (%d pairs of rows)" $core_width $core_height $frozen_pairs]
+puts [format "  die, frozen             %9.2f x %8.2f um  (aspect %.4f)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "  utilization             %8.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
