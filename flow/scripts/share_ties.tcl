@@ -7,6 +7,9 @@
 # limit, each group on one tie cell at its centre. Ties that drive a port
 # are left alone, since scan stitching replaces them. A group takes the nearest
 # free loads of its first load, so that few groups are left part full.
+# Loads are placed by their pins rather than their cells, because an SRAM's
+# pins lie up to 785 um from its origin: grouped by the origin, eight tied
+# test inputs of one SRAM shared a tie cell 126 um below their pin row.
 set tie_reach_um 60.0
 set tie_group_size 8
 
@@ -35,7 +38,10 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
       set output [[$iterm getMTerm] getName]
       foreach load [[$iterm getNet] getITerms] {
         if {[$load getInst] ne $inst} {
-          lassign [[$load getInst] getLocation] x y
+          lassign [$load getAvgXY] found x y
+          if {!$found} {
+            lassign [[$load getInst] getLocation] x y
+          }
           lappend loads [list $y $x "[[$load getInst] getName]/[[$load getMTerm] getName]" $load]
         }
       }
