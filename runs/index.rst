@@ -405,9 +405,53 @@ the record that describes them.
      -
      -
      - ``r22_release.rst``
+   * - r24 make signoff of 69d774f, clean clone, 7 threads, from synthesis; stopped in the second ECO round when the die was found to differ from release 1.0's
+     - 69d774f
+     - second ECO round (stopped); databases to ``5_eco.odb`` byte-identical to r22's
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+     -
+     - ``r26_release.rst``
+   * - r25 the same as r24, side by side with it: the same databases byte for byte
+     - 69d774f
+     - second ECO round (stopped)
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+     -
+     - ``r26_release.rst``
+   * - r26 make signoff of 4154db7 (outline of release 1.0 held), clean clone, 7 threads, from synthesis
+     - 4154db7
+     - GDS, full sign-off run (SIGNOFF FAIL: slew on 8 tied SRAM test inputs, record)
+     - +0.141
+     - 0.000
+     - +0.050
+     - 0
+     - DRC and LVS pass
+     - 36,262
+     - 1,098,499
+     - ``r26_release.rst``
+   * - r27 the same as r26, side by side with it: the same databases byte for byte from ``2_floorplan.odb`` to ``6_final.odb``, ``5_route_global.odb`` aside
+     - 4154db7
+     - GDS, full sign-off run (SIGNOFF FAIL, as r26)
+     - +0.141
+     - 0.000
+     - +0.050
+     - 0
+     - DRC and LVS pass
+     - 36,262
+     - 1,098,499
+     - ``r26_release.rst``
 
 Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10 to r18 and r20 give sign-off's figures;
-r22 gives sign-off's figures;
+r22, r26 and r27 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

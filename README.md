@@ -13,45 +13,50 @@ placed standard cells and six SRAM macros.
 ## Release 1.1, in progress
 
 **Release 1.1 is not declared, and the signed-off release stays 1.0.1.**
-Release 1.1 takes power and cells out of the same block with the same
-function, outline, constraints and sign-off. Runs r20 and r21 (commit
-415066e) met its power and cell aims but failed two items of the sign-off
-command, port skew and the fanout of one clock buffer
-([runs/r20_release.rst](runs/r20_release.rst)). Commit d5fc107 changes the
-clock tree stage for both ([runs/r22_release.rst](runs/r22_release.rst)),
-and runs r22 and r23 build it.
+Release 1.1 takes power and cells out of the same block, with the same
+function, outline, constraints and sign-off. Its latest full builds, runs
+r26 and r27 of commit 4154db7, meet the aims for power, cells, timing and
+clocks, and give the same databases. They fail the sign-off command's
+electrical check on eight tied SRAM test inputs
+([runs/r26_release.rst](runs/r26_release.rst)), and its record check on
+the endpoints under timing exceptions (1,316 against r22's recorded
+1,320), which the next record run will renew. Commit 7d29a0a fixes the
+cause in the place stage. Its build, and the two `make signoff` builds of
+the release commit, are still to run.
 
-Run r22, a clean clone of d5fc107 built by `make final gds` at 8 threads
-from r20's placed database, gave **SIGNOFF PASS** with 28 checks passed under
-`signoff run --record`, DRC (2,264 s) and LVS among them, and every own
-script of `make signoff` except the hand-off views passed on its database
-(check tests 53 of 53). Port skew in mission mode is 0.346 ns at slow
-(0.585 ns in r20), the widest clock fanout is 8, setup +0.190 ns at slow
-and hold +0.041 ns at fast, and power on the workload 68.19 mW, 14.85 mW
-of it in the clock network. `runs/signoff.csv` is now r22's record. Its
-twin build r23 was stopped in its route stage (reasons in the run record),
-so two identical builds of these stage inputs, and `make signoff` from a
-clean checkout of the release commit, are still to run before release 1.1
-is declared.
-
-| Figure | Aim of 1.1 | Release 1.0.1 (r15) | r20 and r21 | r22 |
+| Figure | Aim of 1.1 | Release 1.0.1 (r15) | r22 (d5fc107) | r26 and r27 (4154db7) |
 | --- | --- | --- | --- | --- |
-| Power at typical, workload | at most 78.0 mW | 88.82 mW | 68.67 mW | 68.19 mW |
-| Clock network | at most 23.0 mW | 31.54 mW | 15.24 mW | 14.85 mW |
-| Standard cells, final | at most 36,500 | 38,814 | 36,221 | 36,156 |
-| Setup at slow | at least +0.05 ns | +0.129 ns | +0.168 ns | +0.190 ns |
-| Hold, every corner | at least +0.03 ns | +0.051 ns | +0.038 ns (scan shift at fast) | +0.041 ns (func at fast) |
-| Port skew, mission mode | at most 0.5 ns | 0.218 ns | **0.585 ns, fails** | 0.346 ns |
-| Port skew, scan shift | at most 1.2 ns | 0.479 ns | 0.738 ns | 0.602 ns |
-| Liberty fanout on clock nets | at most 8 | 8 | **16 on one buffer, fails** | 8 |
+| Power at typical, workload | at most 78.0 mW | 88.82 mW | 68.19 mW | 68.87 mW |
+| Clock network | at most 23.0 mW | 31.54 mW | 14.85 mW | 15.49 mW |
+| Standard cells, final | at most 36,500 | 38,814 | 36,156 | 36,262 |
+| Setup at slow | at least +0.05 ns | +0.129 ns | +0.190 ns | +0.141 ns |
+| Hold, every corner | at least +0.03 ns | +0.051 ns | +0.041 ns | +0.050 ns |
+| Port skew, mission mode | at most 0.5 ns | 0.218 ns | 0.346 ns | 0.389 ns |
+| Port skew, scan shift | at most 1.2 ns | 0.479 ns | 0.602 ns | 0.540 ns |
+| Clock-pin slew at typical | at most 150 ps | 124.6 ps | 82.0 ps | 77.4 ps |
+| Die | release 1.0's, 1,777.92 x 1,111.32 um | 1.0's | **1,765.92 x 1,103.76 um, differs** | 1.0's |
+| Liberty slew at every pin | within limits | passes | passes | **8 SRAM test inputs over, fails** |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS (record run) | **FAIL: electrical, record** |
 
-The changes, each judged at the clock tree stage and at global route:
+Runs r20 to r25 had a die of 1,765.92 x 1,103.76 um instead of release
+1.0's 1,777.92 x 1,111.32 um. The floorplan script derived the outline
+afresh at 52%, and the clock gates had taken 6,575 um2 of cells out of the
+netlist. Commit 4154db7 holds the outline of the RTL freeze, and its
+floorplan has the die, core, macros and pins of release 1.0.1 exactly.
+Runs r20 and r21 (commit 415066e) failed port skew and the fanout of one
+clock buffer ([runs/r20_release.rst](runs/r20_release.rst)), which commit
+d5fc107 fixed in the clock tree stage
+([runs/r22_release.rst](runs/r22_release.rst)). r22 passed sign-off on the
+smaller die.
+
+The changes of release 1.1, each judged at the clock tree stage and at
+global route:
 
 - Clock gates in the RTL for the 256 buffer slots' flags and four held
   groups, from their activity on the workload
   ([runs/r19_gating.rst](runs/r19_gating.rst)).
 - Tie cells shared by nearest neighbours after register cloning (731
-  instead of 1,583).
+  instead of 1,583), grouped by the place of each tied pin since 7d29a0a.
 - A clock tree of `sg13g2_buf_4` and `sg13g2_buf_8` without dummy loads
   (r15's had 1,841 `sg13g2_buf_16` and 455 dummy loads), with the small
   gated trees merged and the gated leaves sized to their load.
@@ -62,36 +67,27 @@ The changes, each judged at the clock tree stage and at global route:
 - The ECO leaves the `scan_en` tree alone, which sign-off holds constant.
 - Clock nets over 8 loads split by location after the tree builder.
 - The 40 um channel at the core's west edge is no way past two SRAM
-  bands for a clock wire: the event output registers below the bands take
+  bands for a clock wire. The event output registers below the bands take
   their clock from the band below them, and clock pins that their driver
   reaches by no L-shaped path after the long-wire repair get a buffer at
   the end of the macros.
+- The outline of the RTL freeze is held.
 
 What is open in release 1.1:
 
-- Two `make signoff` builds of the release commit from clean checkouts,
-  which must give the same databases, and the README's declaration.
-- The 40 um channel at the core's west edge is no way past two SRAM
-  bands for a clock wire: the event output registers below the bands take
-  their clock from the band below them, and clock pins that their driver
-  reaches by no L-shaped path after the long-wire repair get a buffer at
-  the end of the macros.
-
-What is open in release 1.1:
-
-- The full sign-off run (DRC, LVS, timing at sign-off's extraction,
-  gate-level simulation, equivalence, IR drop), the own scripts and the
-  record on a build of d5fc107, then `runs/signoff.csv` renewed and two
-  `make signoff` builds of the release commit. `runs/signoff.csv` is
-  still release 1.0.1's record.
-- The 40 um channel at the core's west edge is closed to clock wires past
-  two SRAM bands by a rule drawn from this floorplan's routes (r20 and
-  two trials); the 0.2 ns earlier window for pins so moved was set from
-  one trial's estimate. The moved registers now come early
-  (`evt1_data_q[53]`, 0.346 ns before the mean at slow).
+- A full build of 7d29a0a, then two `make signoff` builds of the release
+  commit from clean checkouts, which must give the same databases, and
+  the README's declaration. `runs/signoff.csv` is still r22's record, on
+  the smaller die.
+- The channel rule comes from this floorplan's routes (r20 and two
+  trials), and the 0.2 ns earlier window for pins so moved was set from
+  one trial's estimate.
+- The database that the route stage writes before detailed routing
+  (`5_route_global.odb`) differed between r26 and r27 by 48 bytes, while
+  its DEF and guides agree and every later database is identical.
 - Power recovery by downsizing after the ECO broke capacitance limits and
   saved little, and an area-oriented carry tree cost the `rd` stage
-  slack; neither is in the flow.
+  slack. Neither is in the flow.
 
 ## Release 1.0.1
 
@@ -353,11 +349,15 @@ At a fixed count two builds of one commit give the same databases byte for
 byte, and the same GDS apart from its time stamps (runs r15 and r16 at 8
 threads). Before release 1.0.1 only the DEF of the stages through the
 clock tree repeated, and the route stage gave a different database on
-each build (r11 against r12 and r13). Builds at different thread counts
-have not been compared since, except that the clock tree stage of commit
-415066e gave the same `4_cts.odb` at 3, 4 and 8 threads. The two builds of
-415066e (runs r20 and r21, 8 threads) gave the same databases from
-`3_place.odb` to `6_final.odb`, `5_route_global.odb` included. `build/`
+each build (r11 against r12 and r13). The clock tree stage of commit
+415066e gave the same `4_cts.odb` at 3, 4 and 8 threads, and the two
+builds of 415066e (runs r20 and r21, 8 threads) gave the same databases
+from `3_place.odb` to `6_final.odb`, `5_route_global.odb` included. Runs
+r24 and r25 at 7 threads gave the same databases as r22 at 8 threads from
+`3_place.odb` to `5_eco.odb`, where they were stopped. Runs r26 and r27 (7
+threads) gave the same databases from `2_floorplan.odb` to `6_final.odb`,
+except `5_route_global.odb`, which differed by 48 bytes while its DEF and
+route guides agree. `build/`
 may be a link to a folder elsewhere.
 
 ## Own checks
