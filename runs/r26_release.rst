@@ -190,7 +190,11 @@ on r26's floorplan, at one thread, then gives:
      - 32,408
      - 32,404
 
-The clock tree, route, ECO and sign-off of 7d29a0a have not run.
+The clock tree stage of 7d29a0a on that placement, at 7 threads, printed
+the same lines as r26's (19 port registers moved, latest 0.251 ns after
+the mean, 11 crossings mended, 2 channel buffers) and the same slack
+estimate (setup +0.011 ns, hold +0.030 ns), and the longest tie net still
+spans 128 um. Route, ECO and sign-off of 7d29a0a have not run.
 
 Port skew
 ---------
