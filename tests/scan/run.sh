@@ -88,6 +88,10 @@ fi
 check_case stray_flop stray 1 1 "_stray is on no chain"
 check_case clone clone 2 0 "1 clones beside their originals"
 
+# scan links that the order check cannot follow, which must stop it
+check_case logic_cell logic 6 2 "driven by sg13g2_and2_1 scan_case_and, which the tracer does not follow"
+check_case undriven_net open 7 2 "net scan_case_open has no standard-cell driver"
+
 # bad inputs
 grep -v '^chain 6 ' "$chains" > "$work/missing_chain.txt"
 check missing_chain 1 "the list has 7 chains" "$good_netlist" "$work/missing_chain.txt"

@@ -4,7 +4,7 @@
 import re
 import sys
 
-modes = ("cut", "skip", "swap", "stray", "clone")
+modes = ("cut", "skip", "swap", "stray", "clone", "logic", "open")
 if len(sys.argv) != 6 or sys.argv[4] not in modes:
     sys.exit(f"usage: netlist_case.py NETLIST CHAINS OUTPUT {'|'.join(modes)} CHAIN")
 netlist_file, chains_file, output_file, mode, chain = sys.argv[1:]
@@ -87,6 +87,17 @@ elif mode == "swap":
         start, end = instance_span(name)
         text = text[:start] + with_pin(text[start:end], "SCD", net) + text[end:]
     print(f"chain {chain}: {following} now shifts ahead of {target}")
+elif mode == "logic":
+    # Pass the middle flip-flop's scan data through an AND gate, a cell that
+    # the order check does not trace through.
+    target_data = pin_net(target, "SCD")
+    gate = f"\n sg13g2_and2_1 scan_case_and (.A({target_data}),\n    .B(1'b1),\n    .X(scan_case_and_x));"
+    text = text[:start] + with_pin(text[start:end], "SCD", "scan_case_and_x") + gate + text[end:]
+    print(f"chain {chain}: scan data of {target} passes through sg13g2_and2_1 scan_case_and")
+elif mode == "open":
+    # Put the middle flip-flop's scan data on a net that nothing drives.
+    text = text[:start] + with_pin(text[start:end], "SCD", "scan_case_open") + text[end:]
+    print(f"chain {chain}: scan data of {target} left on the undriven net scan_case_open")
 elif mode == "stray":
     # Add a flip-flop that no chain passes through.
     text = text[:end] + with_pin(copy_of(target, target + "_stray"), "SCD", "1'b0") + text[end:]
