@@ -449,9 +449,53 @@ the record that describes them.
      - 36,262
      - 1,098,499
      - ``r26_release.rst``
+   * - r28 make signoff of 97e5460 (stage inputs of 7d29a0a, tied pins grouped by pin place), clean clone, 7 threads, from synthesis
+     - 97e5460
+     - GDS, full sign-off run (SIGNOFF FAIL: record only, against r22's record); record run SIGNOFF PASS
+     - +0.188
+     - 0.000
+     - +0.050
+     - 0
+     - DRC and LVS pass
+     - 36,205
+     - 1,097,766
+     - ``r28_release.rst``
+   * - r29 the same as r28, side by side with it: the same databases byte for byte, ``5_route_global.odb`` aside
+     - 97e5460
+     - GDS, full sign-off run (SIGNOFF FAIL, as r28)
+     - +0.188
+     - 0.000
+     - +0.050
+     - 0
+     - DRC and LVS pass
+     - 36,205
+     - 1,097,766
+     - ``r28_release.rst``
+   * - r30 make signoff of c35237f (release 1.1), clean clone, 7 threads, from synthesis
+     - c35237f
+     - GDS, full sign-off run (SIGNOFF PASS, record 19 of 19)
+     - +0.188
+     - 0.000
+     - +0.050
+     - 0
+     - DRC and LVS pass
+     - 36,205
+     - 1,097,766
+     - ``r28_release.rst``
+   * - r31 the same as r30, side by side with it: the same databases as r28 byte for byte, ``5_route_global.odb`` aside
+     - c35237f
+     - GDS, full sign-off run (SIGNOFF PASS, as r30)
+     - +0.188
+     - 0.000
+     - +0.050
+     - 0
+     - DRC and LVS pass
+     - 36,205
+     - 1,097,766
+     - ``r28_release.rst``
 
 Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10 to r18 and r20 give sign-off's figures;
-r22, r26 and r27 give sign-off's figures;
+r22 and r26 to r31 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
