@@ -92,3 +92,54 @@ Minor
      - Data-in hold on the 256x64 macros is about 1.05 ns at the slow corner, not 0.85 ns, and one delay cell gives about 0.71 ns early-derated.
      - About two delay cells per data pin, counted in the channel area.
      - Sign-off timing of run r15's routed database: hold is met at every corner of both modes (worst +0.051 ns at fast, ``in_beat1_q[77]`` to a data input of ``u_bank1_low``; the worst ``evt_in`` path holds +0.125 ns), the macros' data inputs included. The clock tree stage clocks the 256x64 macros early where their read path has less slack than their inputs (``reports/4_cts_macros.rpt`` of the run), which widens their input hold window.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The plan for spare cells and metal-only fixes was reviewed against the
+released design in the same way. Rows 16 to 20 hold its findings. The run
+that covers each is still open.
+
+Serious
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 22 22
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 16
+     - The ECO stage rebuilds the base layers at the build's ``THREADS``, and builds at different thread counts were never compared. A rebuild at 8 threads of a base released at 7 places differently, the ECO picks other spares, and the ``frozen`` check compares only with that rebuilt start, so every check passes on a GDS that does not fit the base layers already made.
+     - The base build's thread count is pinned, the base release commits a fingerprint of its instances (master, place and orientation, fill and ties included), and the ECO stage stops when its start differs.
+     - The fingerprint compare in the ECO stage, seen to stop once on a database with one cell moved. Run: open.
+   * - 17
+     - The project's stitching and cloning scripts edit the database directly, so ``dont_touch`` does not bind them. With the spares placed before scan stitching, a tied clock stops the stitch script. Placed after it, two spare scan inputs on one shared tie net make the restitch read a scan link.
+     - The stitch, restitch, cloning, clock tree register loops and tie sharing leave ``spare_*`` alone by name, and a spare's scan input gets a tie cell of its own.
+     - The scan shift simulation and scan order check of the closing run, with the spares off the chains by name. Run: open.
+
+Minor
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 22 22
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 18
+     - The spares would take the cell count past release 1.1's figure unseen. Release 1.1 closed at 36,205 cells against at most 36,500, and 44 groups of 13 cells add about 570. A closing run at 36,800 cells meets every other figure while the cell figure lapses without notice.
+     - The cells other than the spares, and the tie cells that only the spares use, stay at most 36,500. The spares are counted on a line of their own.
+     - The closing run's cell count by kind of cell. Run: open.
+   * - 19
+     - About 2% of the area, groups of two flip-flops and a reach of 100 um cannot all hold. A group with two flip-flops takes about 250 um2 with its ties, a 100 um reach over about 1.48 mm2 of standard-cell rows needs 70 to 80 groups, and the west strip beside the macros lies over 118 um from either lane channel.
+     - One flip-flop per group, groups in the west strip too, about 2 to 2.5% of the standard-cell area, and the spare report prints the largest straight-line distance from a cell to its nearest group.
+     - The spare report of the closing run. Run: open.
+   * - 20
+     - The ECO configuration fails its record check on its first run, because the sign-off record holds no row for ``chebba_pid_eco1`` and a check that cannot run fails.
+     - The ECO's figures are recorded with ``--record`` on its first full database and committed, and the closing clean runs compare against them.
+     - The closing ``make signoff`` with the ECO's record compared. Run: open.

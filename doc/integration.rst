@@ -37,7 +37,9 @@ Inside the block, Metal1 rails follow the rows and join the TopMetal1
 straps (4 um wide, 60 um pitch). Metal5 straps (1.8 um wide, 37.8 um pitch)
 run under them. Each SRAM has its own Metal5 straps (2 um wide, 30 um
 pitch) across its Metal4 supply pins. Sign-off measured a static drop of
-1.28 mV (0.107%) on VDD and 0.94 mV (0.079%) on VSS in run r15.
+0.802 mV (0.067%) on VDD and 0.808 mV (0.067%) on VSS in run r30, with the
+block drawing 68.64 mW on the workload at the typical corner (15.49 mW of
+it in the clock network).
 
 Clock
 -----
@@ -49,8 +51,9 @@ below, and your tree must balance the block's ``clk`` pin against it.
 ==============================  ===============  ===============
 Corner                          Insertion delay  Run
 ==============================  ===============  ===============
-Slow (1.08 V, 125 C)            2.256 ns         r15
-Fast (1.32 V, -40 C)            0.991 ns         r15
+Slow (1.08 V, 125 C)            2.656 ns         r30
+Typical (1.20 V, 25 C)          1.650 ns         r30
+Fast (1.32 V, -40 C)            1.098 ns         r30
 ==============================  ===============  ===============
 
 Timing budgets
@@ -69,7 +72,7 @@ Interface       Input delay     Output delay     Load and driver
 ``scan_*``      10 ns at 40 ns  10 ns at 40 ns   20 fF, scan shift only
 ==============  ==============  ===============  ===================================
 
-The worst slack at each interface in run r15 is given below, for setup
+The worst slack at each interface in run r30 is given below, for setup
 at the slow corner and hold at the fast corner. It comes from
 ``scripts/interface_report.tcl`` (``make interface-report``) on the final
 database, which times one nominal extraction of the routed wires with the
@@ -78,11 +81,11 @@ capacitance scaled for each corner as sign-off scales it.
 ==================  ===========  ==========
 Interface           Setup slow   Hold fast
 ==================  ===========  ==========
-``trk_in_*`` in     0.382 ns     0.053 ns
-``trk_in_ready``    3.462 ns     0.255 ns
-``res_*``           2.766 ns     0.157 ns
-``evt_in``          2.461 ns     0.125 ns
-``evt_out``         3.322 ns     0.099 ns
+``trk_in_*`` in     0.884 ns     0.055 ns
+``trk_in_ready``    3.255 ns     0.276 ns
+``res_*``           2.707 ns     0.110 ns
+``evt_in``          2.495 ns     0.075 ns
+``evt_out``         2.990 ns     0.050 ns
 ==================  ===========  ==========
 
 Reset
@@ -109,8 +112,8 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. In run r15 chains 0 and 1 hold 690 flip-flops and chains 2 to 7
-hold 689, with every register clone on a chain. ``test_mode`` hands the
+25 MHz. In run r30 chains 0 and 1 hold 688 flip-flops and chains 2 to 7
+hold 687, with every register clone on a chain. ``test_mode`` hands the
 flip-flops' resets to ``rst_n`` directly.
 Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
 to its capture: the scan shift constraints give them no budget, and sign-off

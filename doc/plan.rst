@@ -335,6 +335,62 @@ chain ends in an ``sg13g2_buf_1`` beside its last flip-flop, which drives
 buffers are placed, so the ECO puts a buffer at each of those ports. The
 chains are listed in shift order in ``reports/scan_chains.txt``.
 
+Lint
+----
+
+Verilator lints the RTL against the kit's cell and SRAM models, which the
+wrappers instantiate. The files under ``rtl/`` are those of
+``design.json``. Run from the top of the repository:
+
+.. code-block:: sh
+
+    lib=$PDK_ROOT/ihp-sg13g2/libs.ref
+    verilator --lint-only -Wall --bbox-unsup --timescale 1ns/1ps \
+      --top-module chebba_pid rtl/*.sv \
+      -v $lib/sg13g2_stdcell/verilog/sg13g2_udp.v \
+      -v $lib/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+      -v $lib/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+      -v $lib/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+      -v $lib/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+It ends with 17 warnings, and the command exits with status 1. Thirteen
+are in the kit's model files (unused and undriven signals of the models,
+and a missing newline). The four in the RTL are listed below. None is a real
+fault, and the RTL is frozen, so they are left without ``lint_off``
+comments. The three ``MULTIDRIVEN`` warnings were first seen in run r19,
+and the sign-off command's own bench build reports them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Warning
+     - Signal
+     - Reason
+   * - ``MULTIDRIVEN``
+     - ``u_buffer.wr_first_q`` (``chebba_buffer.sv`` line 39)
+     - Each of the 256 slots of ``g_flag`` has an ``always_ff`` of its own,
+       clocked by the slot's own gated clock, and writes only bit
+       ``[slot]`` (line 173). Every bit has exactly one driver. Verilator
+       counts drivers per vector, not per bit, so it sees 256 blocks on
+       different clocks.
+   * - ``MULTIDRIVEN``
+     - ``u_buffer.wr_last_q`` (line 40)
+     - As ``wr_first_q``, written at line 174.
+   * - ``MULTIDRIVEN``
+     - ``u_buffer.wr_config_q`` (line 41)
+     - As ``wr_first_q``, written at line 175.
+   * - ``SYNCASYNCNET``
+     - ``rst_n_sync`` (``chebba_pid.sv`` line 29)
+     - The synchronized reset drives asynchronous resets only. It is read
+       synchronously only in the immediate assertions of
+       ``chebba_buffer``, ``chebba_lookup`` and ``chebba_combiner``, which
+       check a property while the block is out of reset and make no
+       logic.
+
+The sign-off command's structure check finds no net with drivers that can
+fight, and its equivalence checks pass on the same RTL (run r30).
+
 Floorplan
 ---------
 

@@ -481,7 +481,7 @@ the record that describes them.
      - DRC and LVS pass
      - 36,205
      - 1,097,766
-     - ``r28_release.rst``
+     - ``r28_release.rst``, ``r30_stages.rst``
    * - r31 the same as r30, side by side with it: the same databases as r28 byte for byte, ``5_route_global.odb`` aside
      - c35237f
      - GDS, full sign-off run (SIGNOFF PASS, as r30)
@@ -501,3 +501,7 @@ r05a and r07a give the flow's own figure after their first ECO round
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
 reports them, buffers and ties included; placement: every placed standard
 cell, ties included). Area includes the macros (428,976 um2).
+
+A clean build of 49f5efe at 7 threads, outside the numbered runs, gave
+the same placed, clock tree, routed and final databases as r30 and r31
+(by MD5) and SIGNOFF PASS with 30 checks (``r28_release.rst``).

@@ -118,3 +118,12 @@ IR and constrained pass too. Slack, electrical and clock port skew remain,
 as listed in ``signoff/pending``. DRC, LVS, equivalence and gate-level
 simulation were not run on r04. The last edits of ``flow/scripts/eco.tcl``
 are not part of this record.
+
+Pins over the electrical limits in r04
+--------------------------------------
+
+r04 left two kinds of pin over the slew and capacitance limits: an
+``sg13g2_buf_1`` driving 442 fF over 400 um, and a delay cell at an input
+port. The ECO stage has since sized up, or buffered at the driver, every
+net whose edge exceeds 1.2 ns at the nominal extraction. Its effect on
+r04's database is given in ``runs/r05_committed_flow.rst``.

@@ -228,3 +228,29 @@ spread gain trees further, or taps for their late leaves, for the port
 skew in scan shift; macro-pin limits in the ECO with the buffer at the
 macro; and a setup margin at global route that covers the 0.7 to 0.9 ns
 that detailed routing took from setup in r05a and r05b.
+
+Settings that rest on r05a and r05b
+-----------------------------------
+
+Register cloning first kept room for 4 antenna diodes in every group, the
+most that the antenna repair put into the tree of one clone in r05b
+(``rd_step_q_reg_clone4``, 22 loads at the clock tree stage and 26 after
+routing). The room has since followed the span of the loads
+(``runs/r08_closure.rst`` and ``runs/r15_release.rst``).
+
+The ECO's clock-edge step mends only edges over 0.18 ns at slow, because
+with 0.12 ns it buffered the 82 leaf nets of r05a above.
+
+The ECO's late clocks were first a chain of three buffers, about 0.3 ns at
+slow. On r05b's routed database such chains moved 113 registers and took
+setup from -1.259 to -0.962 ns (TNS -37.9 to -16.7 ns) before any sizing.
+In r07a routing left the read registers at -0.401 ns, more than three
+buffers give, because the clock of ``u_bank0_high`` came through a tree
+net routed round the middle SRAM pair (``runs/r07_closure.rst``). A chain
+now has one ``sg13g2_buf_2`` (taken as 0.1 ns at slow) for every 0.1 ns
+that the register lacks against a margin of 0.1 ns, three at least, and
+leaves at least 0.7 ns of slack at the register's output. Registers on one
+leaf net share a chain as long as the longest need and the shortest room
+allow, and a register gets one chain at most. Registers on port paths get
+none, because mission mode holds them within 0.5 ns of the mean clock
+arrival; scan shift allows 1.2 ns, and hold repair follows.

@@ -203,3 +203,18 @@ Open
 * No flow stage was run with the new values. The route stage will read
   about 0.6 ns less slack at global route than r05b did on the same
   database, and repair more before detailed routing.
+
+Later use of these figures
+--------------------------
+
+The route stage buffers an SRAM signal pin beside the macro when its
+estimate at global route exceeds a fraction of its Liberty limit (0.595 ns
+and 64 fF at slow). The fractions come from r05b, global route against
+sign-off. Input edges grew by up to 1.52 times (``u_bank0_high/A_WEN``,
+0.560 to 0.854 ns), and the fast corner is up to 8% tighter against its
+own limit, so inputs take 0.6. Output loads grew by up to 1.27 times
+(``A_DOUT[54]``, 47 to 58 fF), so outputs take 0.75.
+
+The placement estimate was later given 1.1 times the platform's signal
+wire capacitance, which brought its mean error on the same endpoints from
+0.33 ns optimistic to 0.04 ns.

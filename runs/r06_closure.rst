@@ -262,3 +262,13 @@ rounds, with at most 24 loads on any register after stitching, and the
 clock tree stage ended at +0.003 ns setup and +0.030 ns hold with the
 gating check met (+0.174 ns setup, +0.309 ns hold). No run has routed it
 yet.
+
+Clock tree settings
+-------------------
+
+The clock tree settings that r06b built with were judged by trials of the
+stage alone. The tree builder puts the clock gates on the macros' tree, whose
+default clusters of 4 spanned up to 1,569 um, so the gates are clustered by
+8 within 100 um. With a buffer every 100 um the trunk to the register
+leaves held 11 buffers (1.2 ns at slow), and a buffer every 200 um took
+the mean register arrival from 2.76 to 2.42 ns with the same spread.

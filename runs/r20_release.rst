@@ -365,3 +365,19 @@ What is open
 
 .. image:: img/r20_congestion.png
    :width: 60%
+
+Figures behind the clock tree stage
+-----------------------------------
+
+These figures of the trials on r15's placement are not given above:
+
+- With the tree of trial c4 the register arrivals at slow spread less
+  than with r15's tree (1% to 99%: 0.45 against 0.63 ns).
+- Bypassing the gates' root buffers (within 40 um of the gate, and letting
+  a gate drive up to 15 fF of registers itself) took 590 more buffers out,
+  but on the gated design put the event output registers 0.77 ns after the
+  mean arrival at global route, against 0.20 ns with the root buffers kept.
+- The scan restitch allowance came to 0.049 ns at the clock tree stage of
+  r15's placement, and no scan link with a smaller skew took a hold cell.
+  A dearer charge for a link over the allowance than 150 um and 3 um per
+  ps cut 11 more such links, for 5.5 mm more wire on the functional nets.

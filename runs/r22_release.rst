@@ -259,3 +259,13 @@ Routing congestion after global routing (route stage of r22):
 
 .. image:: img/r22_congestion.png
    :width: 60%
+
+Channel buffer figures
+----------------------
+
+In r20 the clock tree stage's estimate put the event output registers
+behind ``wire11072`` 0.32 ns after the mean arrival, where sign-off found
+0.585 ns. In r20's placement ``wire11072`` stood 112 um from the channel
+point, with its loads within 96 um of it, so a channel buffer drives the
+buffers below it itself where their loads lie within 200 um and come to
+at most 8, in the largest of their sizes.

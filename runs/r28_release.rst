@@ -168,6 +168,64 @@ The interface report of r28's final database (the final databases of r29 to r31 
     evt_in         input    144       2.495 evt_in[143]                0.075 evt_in[81]
     evt_out        output   144       2.990 evt_out[111]               0.050 evt_out[95]
 
+A build of 49f5efe
+------------------
+
+A clean build of 49f5efe at 7 threads, outside the numbered runs, gave
+the summary line that r30 and r31 lack. Commit 49f5efe adds only run
+records and documents to c35237f. Its ``make signoff`` gave SIGNOFF PASS
+with 30 checks passed (``lock`` passed there, and the record compared 19
+of 19), and every own script passed, the check tests with 53 of 53. Its
+figures equal those of r30 and r31 to the last digit: setup +0.18757 ns
+at slow, hold +0.050195 ns at fast in both modes, 68.636 mW (clock 15.490,
+sequential 22.901, combinational 14.750, macros 15.496 mW), 36,205 cells,
+port skew 0.548 ns in scan shift, clock-pin slew 100.355 ps, IR drop
+0.0673% and 2,769,430 um of wire.
+
+The checksums of that build's databases and views match those of r30 and
+r31 (``md5sum`` in each flow folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - MD5, build of 49f5efe
+     - r30
+     - r31
+   * - ``3_place.odb``
+     - ``225c0bbd5a362e47eb067c03dfae41e3``
+     - same
+     - same
+   * - ``4_cts.odb``
+     - ``50361bf26916e97aae19c5f583f98043``
+     - same
+     - same
+   * - ``5_route.odb``
+     - ``b4c035d73db584f5b281af72666b3625``
+     - same
+     - same
+   * - ``6_final.odb``
+     - ``1cdb54e8617c08567b7f7b24ee1064de``
+     - same
+     - same
+   * - ``6_final.def``
+     - ``ae053ae107dbf548b36fc1ce29497467``
+     - same
+     - same
+   * - ``6_final.v``
+     - ``aeec09e7d03099ed40c499c66ffdb6a9``
+     - same
+     - same
+
+The check-test logs that the stopped step left in the flow folders of r30
+and r31 count 52 passed and 1 failed, and 51 passed and 2 failed. They
+were written after the step was stopped. In r31 the failing case
+(``handoff_spef``) ended with exit status 143, from the stop, and the
+second failure follows from it. Why r30's failing case
+(``clock_no_clock``) found no line was not looked into. The repeated runs
+above, 53 of 53 on each database, stand for the check tests of r30 and
+r31.
+
 The database before detailed routing
 ------------------------------------
 

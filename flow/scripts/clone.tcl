@@ -209,34 +209,9 @@ proc check_register_loads {limit} {
 }
 
 # load budget
-# Cloning runs before the scan chains are stitched, so that every clone is
-# placed and stitched like any other flip-flop. Stitching then adds one load
-# to every register, the scan input of its successor, so one load is held
-# back for it. The antenna repair after routing adds diodes to a register's
-# tree, and the register fanout check counts diodes as loads. Each group
-# keeps room for at least 4 diodes, the most that the repair put into the
-# tree of one clone in run r05b (u_buffer.rd_step_q_reg_clone4, 22 loads at
-# the clock tree stage and 26 after routing). The diodes follow the span of
-# the loads: in run r07c no register whose loads spanned under 400 um (half
-# perimeter) had a diode, those spanning 400 to 1000 um had up to 3, and
-# those spanning over 1000 um, the enables of the gain array's clock-gate
-# clones and some read-word bits, had up to 10
-# (u_config.cfg_gain_load_q[5]_reg_clone1, 14 loads and 10 diodes;
-# u_gain_array.gs_valid_q_reg_clone1, 17 and 8, and
-# u_gain_array.m2_valid_q_reg, 23 and 4, over the limit). In run r08 one
-# register whose loads spanned 354 um got one diode
-# (u_cluster.cl1_sum_q[47]_reg, 23 loads and the scan load, 25 after
-# routing), so under 400 um one load is held back too. In run r08d
-# u_config.cfg_gain_load_q[5]_reg, 12 clock-gate enables and the scan load
-# over 1,239 um, got 13 diodes (two or three beside each far enable pin),
-# so over 1000 um 14 loads are held back. On the routed databases of runs
-# r10 to r14, registers with 12 loads or more had at most 2 diodes below
-# 400 um and at most 4 from 400 to 1000 um, and a later build of the r13
-# commit put 5 on u_buffer.rd_layer_q[0]_reg_clone19 (19 loads, the scan
-# load and 5 diodes, 25 in all). The room is therefore 2 loads below
-# 400 um and 5 up to 1000 um. A register is cloned when its loads, its scan
-# load and the diode room of its span exceed the limit, and its groups are
-# sized to leave that room.
+# Hold back one load for the scan input that stitching adds and room for the
+# antenna diodes that routing adds, because the fanout check counts both.
+# The room by span follows the most diodes seen on earlier routed builds.
 set scan_load 1
 foreach inst [rule_registers] {
   set pin [$inst findITerm SCD]

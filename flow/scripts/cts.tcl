@@ -16,21 +16,9 @@ set reports $flow_dir/reports
 file mkdir $reports
 
 # clock tree
-# Liberty allows a fanout of 8 on every net, the clock included, so the
-# leaf clusters hold at most 8 sinks. Three quarters of the registers sit
-# behind the clock gates and their clones, each with a tree of its own.
-# The tree builder puts the clock gates on the macros' tree, whose default
-# clusters of 4 may span the whole die (1569 um), so the gates are
-# clustered by 8 within 100 um. With buffers every 100 um the trunk to the
-# register leaves held 11 buffers (1.2 ns at slow), and every 200 um took
-# the mean register arrival from 2.76 to 2.42 ns with the same spread.
-# Given the whole buffer list, the builder took sg13g2_buf_16 for the root,
-# the leaves and the wire segments, although most of its 1,841 such
-# buffers drove under 40 fF, and its 455 dummy loads balanced branch loads
-# (run r15). Built from sg13g2_buf_4 and sg13g2_buf_8, with sg13g2_buf_4
-# leaves, clusters of up to 80 um and no dummy loads, the clock network
-# estimate on r15's placement fell from 31.5 to 16.8 mW and the register
-# arrivals spread less (1% to 99%: 0.45 against 0.63 ns at slow).
+# Cluster the leaves by 8 (Liberty's fanout) and the gates by 8 within 100 um,
+# and build from sg13g2_buf_4 and sg13g2_buf_8 without dummy loads, because
+# the builder's defaults span the die and took about twice the clock power.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
@@ -52,27 +40,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # clock connections across the macro stacks
-# The SRAMs block Metal1 to Metal4 and the grid's Metal5 straps cross them,
-# so a vertical clock wire cannot pass over a macro and must go round the
-# end of the macro column. The tree builder draws its branches straight
-# across. In run r08d 11 clock nets crossed a stack and were routed 700 to
-# 2,150 um for pins 300 to 400 um apart; 399 of the 447 registers whose
-# clock arrived over 0.4 ns after the mean at slow sat behind them, among
-# them u_ingress.in_beat1_q[126], whose port skew missed by 0.118 ns. How
-# long the detour is depends on the congestion at the column's end, so it
-# changed from run to run (r08: 0.438 ns on the same register).
-# A pin whose driver is across a stack is moved to the nearest clock net on
-# its own side that is nearer than the path round the end of the stack: a
-# net of the same gated tree (the same clock gate or one of its clones, or
-# the port, up the buffers), whose driver's clock arrives within 0.08 ns of
-# the old driver's at slow, with fewer than 8 pins and not in the pin's own
-# subtree. A driver left without pins is removed. Where a closed channel
-# (see detour_length) is what puts the pin across, the new net's driver is
-# sought 0.2 ns earlier than the old one, since the old driver's wire to
-# the pin was the longest of its branch: on r20's placement the event
-# output registers below the west channel came 0.26 to 0.31 ns after the
-# mean at this stage with the 0.08 ns window about the old driver's
-# arrival, and at most 0.13 ns after it with the window 0.2 ns earlier.
+# Move a clock pin whose driver lies across a macro stack to a near net of
+# the same gated tree with a matching arrival, because no clock wire passes
+# over an SRAM and the detour round the column's end makes the pin late.
+# Behind a closed channel the new driver is sought 0.2 ns earlier, since the
+# old driver's wire to the pin was the longest of its branch.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -83,13 +55,8 @@ foreach inst [$block getInsts] {
 # The length of the shortest path between two points that goes round the
 # end of the macros lying between them, or 0 when a vertical path between
 # them, at some x between the two, passes no macro. A channel under 60 um
-# wide between the macros and the core's edge is no way past two or more
-# macros that it runs beside: in run r20, and in two trials on its
-# placement, the global router took every clock wire that had to pass the
-# 40 um channel at the core's west edge beside both bank0_high and
-# bank1_low (from y 691 to y 404 and below) round the far end of the
-# macros instead (guides out to x 864 and 878, up to 0.67 ns at slow),
-# while wires that passed beside one of them were routed in it.
+# wide counts as closed beside two or more macros, because the global
+# router takes clock wires that must pass there round the far end instead.
 proc detour_length {xa ya xb yb {closed_name ""}} {
   if {$closed_name ne ""} {
     upvar 1 $closed_name closed
@@ -469,18 +436,10 @@ proc buffer_input {inst} {
 }
 
 # macro clocks
-# The tree reaches each macro through a chain of delay buffers that balance
-# it against the registers. A macro whose read path has less setup slack
-# than its inputs is clocked early by half the difference: its clock pin
-# leaves the chain and is driven by a buffer of its own from the net up the
-# chain whose arrival is early enough. The buffer stands at that net's
-# driver, so the trunk gains one input pin and none of the wire to the
-# macro, and the registers under that net keep their arrival (with the pin
-# itself moved onto the trunk, the long wire and its repair buffers made
-# one subtree of registers 0.7 ns late in run r04). Clocking a macro early
-# also widens the hold window of its inputs, which the data pins of the
-# 256x64 macros need. The advance is held to 1 ns, so that the read
-# registers keep their hold margin at the fast corner.
+# Clock a macro whose read path has less slack than its inputs early by half
+# the difference, from a buffer of its own at the driver of an earlier net up
+# its delay chain, so that the trunk gains no wire. The advance is held to
+# 1 ns to keep the read registers' hold margin at the fast corner.
 set advance_limit 1.0
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set arrivals [dict create]
@@ -559,23 +518,17 @@ foreach inst [$block getInsts] {
   estimate_parasitics -placement
 }
 
-# Buffer the long clock wires. The branches of the gated trees run up to
-# 600 um between levels; left so, 120 clock pins of run r05a had edges over
-# 0.25 ns at slow once routed (0.85 ns at worst). The repair takes the
-# smallest buffer it may use, and in run r04 it put sg13g2_buf_2 cells on
-# 400 fF leaf nets (1.3 ns edges once routed), so the two smallest
-# buffers are barred while it runs.
+# Buffer the long clock wires with the two smallest buffers barred, because
+# on leaf nets of 400 fF they gave edges of over a nanosecond once routed.
 set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
 repair_clock_nets -max_wire_length 300
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 detailed_placement
 estimate_parasitics -placement
 
-# Upsize the drivers of slow clock pins. After the repair, the few clock
-# pins with edges over 120 ps at slow hang on leaf wires of 200 to 400 um
-# behind the repair's sg13g2_buf_4 and sg13g2_buf_8. Cutting the wires at
-# 200 um instead unbalanced the tree (mean register arrival 3.06 against
-# 2.76 ns at slow), so only these drivers take sg13g2_buf_16.
+# Upsize to sg13g2_buf_16 the drivers of the few clock pins with edges over
+# 120 ps at slow, which hang on leaf wires of 200 to 400 um, because cutting
+# those wires shorter made the tree late.
 set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
 set upsized {}
 foreach inst [$block getInsts] {
@@ -615,29 +568,11 @@ dict for {inst figures} $arrivals {
 close $channel
 
 # clock wires round the macro stacks
-# The buffers that the repair puts on long clock wires stand on the wire's
-# Steiner tree, which runs across the macros. In run r20 it left wire11073
-# at (242, 691) driving wire11072 at (147, 404), across two SRAM bands: the
-# global router took that net round the far end of the bands (guides out to
-# x 864, 350 fF), and the event output registers behind it came 0.585 ns
-# after the mean arrival at sign-off, while the estimate here had them
-# 0.32 ns after it. A clock net whose driver reaches a pin by neither
-# L-shaped path without passing a macro gets a buffer in the channel at the
-# near end of the macros, 25 um beyond their edge and 10 um past them on
-# the pin's side, so that each part reaches its pins by an L-shaped path.
-# The macros' own clock pins, on their edges, are left as they are.
-# Where the old driver is a buffer that then drives only the channel
-# buffer, the channel buffer takes its place on the buffer's input net, so
-# that the path keeps its number of buffers. Pins of one gate (with its
-# clones, or of the ungated tree) that reach one channel point share one
-# channel buffer, so that one wire passes the channel: in a trial on r20's
-# placement two such wires were drawn from (343, 691) and (346, 695) to the
-# same point at (35, 423), and the global router took one of them through
-# the channel and the other round the far end (0.67 ns at slow). Where the
-# buffers that a channel buffer drives have their own loads within 200 um
-# of it, and these come to at most 8, the channel buffer drives them
-# itself, in the largest of their sizes: in r20's placement wire11072
-# stood 112 um from the channel point and its loads within 96 um of it.
+# Drive a clock pin that its net reaches by no L-shaped path clear of the
+# macros through a buffer in the channel at the near end of the macros, one
+# for each gate family and channel point. The long-wire repair puts its
+# buffers on a Steiner tree across the SRAMs, and the router then takes such
+# nets round the far end of the column.
 proc segment_blocked {xa ya xb yb} {
   foreach box $::macro_boxes {
     if {min($xa, $xb) < [$box xMax] && max($xa, $xb) > [$box xMin]

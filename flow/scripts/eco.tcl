@@ -27,9 +27,6 @@ read_corner_spef $flow_dir/$eco_in.spef
 # constraints
 # Read the constraints after the SPEF, because the port budgets refer to the
 # register nearest the mean clock arrival, chosen while the file is read.
-# Read before the SPEF, the choice was made without wire delays, so that
-# the ECO of run r13 took a different reference register from sign-off's
-# and read +0.050 ns of hold where sign-off read +0.039 ns (evt_in[0]).
 set ::clock_tree_built 1
 read_constraints
 set setup_slack [worst_slack -max]
@@ -50,11 +47,8 @@ proc instance_states {} {
 }
 
 # scan enable tree
-# The flow times scan_en as data, so that the shift paths see hold repair,
-# but sign-off holds it constant in both modes. In run r20 the first round
-# put a 0.89 ns delay cell on this tree for a hold miss at fast, which cost
-# 0.15 ns of setup at slow on 44 scan enable pins, and the second round
-# then stopped on that net (RSZ-0074). The tree's nets are left alone.
+# Leave the scan_en tree alone, because sign-off holds it constant in both
+# modes and a hold cell on it costs setup at every scan enable pin.
 set scan_enable_nets {}
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {
@@ -81,11 +75,9 @@ set before [instance_states]
 global_route -start_incremental
 
 # slow clock edges
-# A few leaf nets of the tree run around the macro column, because their
-# driver stands on its far side. Each gets a buffer among its slow
-# registers. Only edges over 0.18 ns at the slow corner are mended: with a
-# limit of 0.12 ns, 82 nets of run r05a got a buffer, and the buffers made
-# their registers up to 0.77 ns late once routed.
+# Give a leaf net that runs round the macro column a buffer among its slow
+# registers. Only edges over 0.18 ns at slow are mended, because a tighter
+# limit buffered many nets and made their registers late once routed.
 set edge_limit 0.18
 set dbu [$block getDbUnitsPerMicron]
 set slow_sinks [dict create]
@@ -116,24 +108,10 @@ dict for {net_name sinks} $slow_sinks {
 puts "Clock edges: [dict size $slow_sinks] nets buffered beside their registers"
 
 # late clocks
-# A register that misses setup at its input while its output has 1 ns of
-# slack or more takes its clock through a chain of buffers of its own, so
-# that it captures later. The registers behind the SRAM read (rd_layer_q
-# and its clones) have 3.5 to 4 ns of slack ahead of them and none behind.
-# On the routed database of run r05b a chain of three (about 0.3 ns at slow)
-# moved 113 registers and took setup from -1.259 to -0.962 ns (TNS -37.9
-# to -16.7 ns) before any sizing. In run r07a routing left the read
-# registers at -0.401 ns, more than three buffers give, because the clock
-# of u_bank0_high came through a tree net routed round the middle SRAM
-# pair. So a chain now has one sg13g2_buf_2 stage (taken as 0.1 ns at
-# slow) for every 0.1 ns that the register lacks against a margin of
-# 0.1 ns, three at least, and leaves at least 0.7 ns of slack at the
-# register's output. Registers on a leaf net share one chain, as long as
-# the longest need and the shortest room allow. A register gets one chain
-# at most.
-# Registers on port paths get none: in mission mode sign-off holds them
-# within 0.5 ns of the mean clock arrival, and a chain would spend that.
-# Scan shift allows 1.2 ns, and hold repair follows.
+# Delay the clock of a register that misses setup while its output has 1 ns
+# of slack or more, through a chain of its own with one sg13g2_buf_2 for
+# every 0.1 ns that it lacks. Registers on port paths get none, because
+# sign-off holds them within 0.5 ns of the mean arrival in mission mode.
 set late_step 0.1
 set late_margin 0.1
 set late_output_floor 0.7
@@ -242,14 +220,10 @@ puts "Port buffers: $port_count inputs buffered"
 buffer_macro_pins 0.595 64.0 0.9 0.9
 
 # slow edges
-# Sign-off allows 2.5 ns at the slow corner; a net whose edge is slower than
-# 1.2 ns here, at the nominal extraction, has its driver sized up to the next
-# drive of the same cell, or a buffer at the driver where no larger size
-# exists (xor gates, delay cells, flip-flops). This mends the pins that run
-# r04 left over the slew and capacitance limits (a sg13g2_buf_1 driving
-# 442 fF over 400 um, and a delay cell at an input port). On run r04's
-# database it took the flow's count from 3 slew and 1 capacitance
-# violations to none.
+# Size up the driver of a net whose edge is over 1.2 ns at the nominal
+# extraction, or buffer it where no larger size exists (xor gates, delay
+# cells, flip-flops), so that no pin ends over sign-off's slew and
+# capacitance limits at the slow corner.
 
 # Return the next larger drive of a cell, or "" where there is none.
 proc larger_master {master_name} {
@@ -309,13 +283,10 @@ proc slow_edge_repair {slew_limit dont_use} {
 slow_edge_repair 1.2 $dont_use_cells
 
 # repair on the extracted parasitics
-# Nets that a repair creates have no parasitics in this session, so setup is
-# mended by sizing alone and no electrical repair runs: new buffer trees
-# look free of wire here and came out slow once routed. Hold keeps the
-# margin of the repair at global route. These parasitics are sign-off's, so
-# a larger margin only adds delay cells: with 0.1 ns on the nominal
-# extraction, the first round of run r05b added 1,077 of them, most on
-# scan shift paths.
+# Mend setup by sizing alone and run no electrical repair, because nets that
+# a repair creates have no parasitics in this session. Hold keeps the margin
+# of the repair at global route, since a larger one on sign-off's parasitics
+# only adds delay cells.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 

@@ -19,16 +19,9 @@ proc load_box {loads} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] {expr {double($value) / $dbu}}]
 }
 
-# The SRAMs block Metal1 to Metal4, so no clock wire crosses one upright
-# (Metal5 runs across). A group with registers straight above and straight
-# below one SRAM would have its gate's tree routed round the SRAM's end:
-# in run r06b such a net came out 0.497 ns against an estimate of 0.143 ns.
-# Such a group is first cut at the SRAM's middle, whatever its size. In a
-# trial on run r07a's floorplan this left no gated tree net across an SRAM
-# and took the latest register on a port path, about the mean clock arrival
-# at slow with the 5% late derate, from +0.495 to +0.263 ns at placement
-# and from +0.436 to +0.403 ns at global route; the 15 tree nets still
-# across an SRAM are the ungated tree's.
+# Cut a group with registers straight above and below one SRAM at the SRAM's
+# middle first, whatever its size, because no clock wire crosses an SRAM
+# upright and the gate's tree would be routed round the SRAM's end.
 set gate_walls [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
 }]

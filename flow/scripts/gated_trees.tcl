@@ -1,13 +1,9 @@
 # Chebba-PID gated clock trees
 
-# The tree builder splits even a handful of registers behind a clock gate
-# into two leaves. The leaves of a gate with at most eight registers are
-# merged into one at their centre, and every gated leaf is sized to its
-# load. Bypassing the gates' root buffers as well (within 40 um of the
-# gate, and letting a gate drive up to 15 fF of registers itself) took 590
-# more buffers out, but moved the gated registers against the rest: on the
-# gated design the event output registers came 0.77 ns after the mean
-# arrival at global route, against 0.20 ns with the root buffers kept.
+# Merge the leaves of a gate with at most eight registers into one at their
+# centre and size every gated leaf to its load, because the tree builder
+# splits even a handful of registers into two leaves. The gates' root
+# buffers stay, since bypassing them made the gated registers late.
 set leaf_sink_limit 8
 
 proc tree_loads {net} {
@@ -146,14 +142,10 @@ foreach net $gated_nets {
 puts "Gated leaves resized: $resized"
 
 # clock fanout
-# Liberty allows 8 loads on every net, the clock included. The tree
-# builder can still give one buffer more: in run r20 the buffer below one
-# clock gate clone drove 16 leaf buffers (clkbuf_0_u_cluster.cl1_clk_clone14,
-# at (1562, 599)). A clock net with more than 8 loads behind a buffer is
-# cut by location, along its longer side, into groups of at most 8, each
-# driven by a copy of the buffer at the group's centre and fed from the
-# buffer's own input net. A net over the limit behind anything other than
-# a buffer stops the stage.
+# Cut a clock net with more than 8 loads behind a buffer by location into
+# groups of at most 8, each driven by a copy of the buffer, because the
+# builder can exceed Liberty's fanout of 8. Any other driver over the limit
+# stops the stage.
 proc split_wide_clock_nets {limit} {
   set block [ord::get_db_block]
   set split 0

@@ -57,10 +57,8 @@ dict for {inst points} $read_sources {
 puts "Read registers: [dict size $read_sources] moved to their macro pins"
 
 # clock gate cloning
-# Gates are cloned ahead of the registers, so that a register that drives
-# the enables of many gate clones is split like any other. In run r06b the
-# gates were cloned in the clock tree stage, and 10 enable registers ended
-# with 26 to 46 loads.
+# Clone the gates ahead of the registers, so that a register that drives the
+# enables of many gate clones is split like any other.
 source [file join [file dirname [info script]] gate_clone.tcl]
 
 # register cloning

@@ -8,15 +8,9 @@ set ::rc_scale [dict create slow 1.12 fast 0.88]
 set ::rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # wire estimates before extraction
-# Layer values are calibrated on run r05b's extraction (run record r05,
-# correlation of the pre-route estimate). Metal5 is as thin as Metal4 here
-# and takes its capacitance, since the platform's half value made long
-# Metal5 nets read half their extracted load. Metal2 to Metal4 take 0.9 of
-# the platform's capacitance, because global route's wires come out longer
-# than the routed ones. Capacitance is scaled for each corner and cuts take
-# the technology LEF's resistance, as at sign-off. The placement estimate
-# takes 1.1 times the platform's signal wire capacitance, which brought its
-# mean error on the same endpoints from 0.33 ns optimistic to 0.04.
+# Give Metal5 Metal4's capacitance, Metal2 to Metal4 0.9 of the platform's
+# and the placement estimate 1.1 times its signal capacitance, because with
+# these values the estimates came closest to the extraction of a routed build.
 proc set_corner_rc {} {
   set layers {
     Metal1 8.54576E-03 1e-10

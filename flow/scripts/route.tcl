@@ -22,12 +22,8 @@ file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 
 # clock rules
-# The tree builder gives the clock nets a non-default rule. In run r07b the
-# incremental global route after the repair stopped on one of them with
-# GRT-0183 (heap underflow during 3D maze routing) on
-# u_buffer.stage_clk_clone13, a 30 um net from a clock-gate clone to its
-# first buffer. The rules are taken off every net before global routing,
-# so the clock is routed at the layers' own width and spacing.
+# Take the tree builder's non-default rules off every net before global
+# routing, because the incremental route stopped on one of them (GRT-0183).
 set ndr_count 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -93,16 +89,9 @@ proc write_congestion_map {file_name} {
   puts [format "Congestion map: %s, %d x %d gcells, worst usage of Metal2 to Metal5 %.2f" $file_name $width $height $worst]
 }
 
-# End an incremental global route. In run r07b the incremental route after
-# the repair round (20 setup buffers, 103 resized cells and 28 hold buffers
-# on a route without overflow) stopped with GRT-0116, congestion left. A
-# trial of the same steps on r07b's database with -allow_congestion ended
-# with no message, no marker and no gcell over capacity in the database's
-# routing grid, so that flag hides whether an overflow is left. The error
-# itself is taken instead: on GRT-0116 the whole design is routed globally
-# again, which stops the stage if that too ends congested, and the caller
-# repairs setup and hold on the new routes (a fresh route took hold from
-# +0.05 to -0.459 ns in run r06a).
+# End an incremental global route, and on GRT-0116 route the whole design
+# globally again, which stops the stage if that too ends congested. The flag
+# -allow_congestion is not used, because it hides whether an overflow is left.
 proc end_incremental_route {report_file} {
   if {![catch {global_route -end_incremental -congestion_report_file $report_file} message]} {
     return 0
@@ -138,18 +127,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # macro pin buffers
-# The SRAM pins have Liberty limits far below the cells' (0.595 ns and 64 fF
-# at the slow corner), and their nets can run around the macro column. A
-# signal pin of the six SRAMs whose slow-corner estimate here exceeds a
-# fraction of its limit gets a buffer beside it, which drives an input pin or
-# takes an output pin's long wire. A buffer at the driver end leaves the
-# wire's own delay on the pin (u_bank0_high/A_WEN went only from 0.854 to
-# 0.785 ns that way).
-# The fractions come from run r05b, global route against sign-off. Input
-# edges grew by up to 1.52 times (A_WEN, 0.560 to 0.854 ns) and the fast
-# corner is up to 8% tighter against its own limit, so inputs take 0.6.
-# Output loads grew by up to 1.27 times (A_DOUT[54], 47 to 58 fF), so
-# outputs take 0.75.
+# Buffer an SRAM signal pin beside the macro, not at the driver, where its
+# estimate here exceeds a fraction of its Liberty limit, because these limits
+# are far below the cells' and global route reads low against sign-off.
 # The legalizer must have run in this session before a buffer is inserted
 # at a location, or the insertion stops on a floating-point exception.
 global_route -start_incremental
@@ -165,16 +145,10 @@ repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
 detailed_placement
 end_incremental_route $reports/5_route_congestion_repair.rpt
 
-# Repair setup and hold once. Setup keeps a margin of 0.3 ns here. With
-# the calibrated layer values, global route was within 0.3 ns of the
-# extracted slack on 91 of run r05b's 100 worst endpoints. In run r06b two
-# more rounds left the repair's own figures unchanged (setup -0.162, -0.250
-# and -0.250 ns, hold -0.027 ns), while the incremental routes of the
-# repaired nets took setup to -0.628 ns, where a fresh global route of the
-# same database gave -0.31 ns. A round whose incremental route ends
-# congested is followed by a second round on the fresh global route: in a
-# trial on run r07b's database the fresh route read -0.888 ns setup and
-# -0.115 ns hold, against -0.327 and +0.05 ns in the repair's own figures.
+# Repair setup and hold once, with 0.3 ns of setup margin, because global
+# route reads within 0.3 ns of the extracted slack on most endpoints. A round
+# whose incremental route ends congested is followed by a second round on
+# the fresh global route, whose figures differ from the repair's own.
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   if {[worst_slack -max] >= 0.3 && [worst_slack -min] >= 0.05} {
@@ -193,10 +167,8 @@ for {set round 1} {$round <= 2} {incr round} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
-# The incremental route of the repaired nets can undo part of the hold
-# repair: in run r08b the repair ended at -0.014 ns (RSZ-0064 on one scan
-# input) and the route of the repaired nets left -0.069 ns on one endpoint.
-# A hold-only pass follows whenever hold is missed after the round.
+# Add a hold-only pass when hold is missed after the round, because the
+# incremental route of the repaired nets can undo part of the hold repair.
 estimate_parasitics -global_routing
 if {[worst_slack -min] < 0.0} {
   puts "Hold pass after the repair round"
@@ -214,12 +186,8 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # Stop before detailed routing unless timing is nearly met, because a
-# detailed route takes most of an hour. The ECO rounds mend up to about a
-# nanosecond of setup by sizing (r05b went from -0.729 to +0.191 ns on its
-# own extraction), and repair hold at sign-off's extraction (r07c went from
-# -0.034 ns extracted after routing to +0.048 ns). Hold stops the stage
-# beyond -0.1 ns; the floor of -0.05 ns stopped run r08b on one endpoint at
-# -0.069 ns.
+# detailed route takes most of an hour. The ECO rounds mend about a
+# nanosecond of setup by sizing and repair hold on sign-off's extraction.
 set setup_floor -1.0
 set hold_floor -0.1
 set setup_slack [worst_slack -max]
@@ -250,9 +218,9 @@ set route_options [list -output_drc $reports/5_route_drc.rpt -output_maze $flow_
   -drc_report_iter_step 5 -verbose 1]
 
 # Detailed routing can stop after its first pass with DRT-0206, on nets
-# whose guides miss a pin after the incremental routes (two nets in run
-# r06a). The router prints those nets to the stage log, which make writes
-# through tee. They are routed globally again and the router restarts.
+# whose guides miss a pin after the incremental routes. The router prints
+# those nets to the stage log, which make writes through tee, so they are
+# routed globally again and the router restarts.
 set failed [catch {detailed_route {*}$route_options} message]
 if {$failed} {
   after 2000

@@ -143,12 +143,9 @@ foreach name $restitch_order {
 }
 
 # hold allowance
-# The hold slack of a link falls by the clock skew between its flip-flops,
-# so the slack plus the skew is what the link's own delay gives. A link is
-# taken as safe up to a skew 0.04 ns short of the first percentile of this
-# figure over the present links, which covers the repair's margin of
-# 0.03 ns. In run r15 at the clock tree stage this came to 0.049 ns, and no
-# scan link with a smaller skew took a hold cell.
+# Take a link as safe up to a skew 0.04 ns short of the first percentile of
+# slack plus skew over the present links, which covers the repair's margin
+# of 0.03 ns.
 set restitch_own {}
 foreach name $restitch_order {
   set source [restitch_source [[[$restitch_block findInst $name] findITerm SCD] getNet]]
@@ -169,8 +166,7 @@ set restitch_allowance [expr {[lindex $restitch_own [expr {[llength $restitch_ow
 
 # Return the skew and the cost of a link in um of wire. A link whose
 # capture clock comes later than the allowance is charged 150 um and 3 um
-# for every ps beyond it. A dearer charge in the same run cut 11 more
-# links over the allowance for 5.5 mm more wire on the functional nets.
+# for every ps beyond it.
 proc restitch_cost {from to} {
   lassign [dict get $::restitch_flops $from] leaf arrival x y
   lassign [dict get $::restitch_flops $to] next_leaf next_arrival next_x next_y
