@@ -7,6 +7,10 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 THREADS ?= 8
+# Release builds run every stage at 7 threads, because placement and routing
+# give other cells at another thread count. THREADS sets the checks, the
+# sign-off command and the tests.
+BASE_THREADS := 7
 # time bins per cycle; 12 is the design, 6 only for the trial synthesis
 LANES ?= 12
 
@@ -15,9 +19,11 @@ ORFS_HOME := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/chebba_pid/base
 ORFS_REPORTS := $(ORFS_HOME)/reports/ihp-sg13g2/chebba_pid/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) NUM_CORES=$(THREADS) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) NUM_CORES=$(BASE_THREADS) \
 	VERILOG_TOP_PARAMS="LANES $(LANES)"
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+# The stage scripts set their thread count from THREADS in the environment.
+FLOW_OPENROAD = THREADS=$(BASE_THREADS) openroad -exit -no_init -threads $(BASE_THREADS)
 export FLOW_DIR THREADS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -56,14 +62,14 @@ $(FLOW_DIR)/stamps/floorplan.md5: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/pdn.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.md5
-	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+	$(FLOW_OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
 
 # placement and setup repair
 $(FLOW_DIR)/stamps/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/place.tcl flow/scripts/share_ties.tcl flow/scripts/gate_clone.tcl flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/image.py $(SDC_FILES))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.md5
-	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
+	$(FLOW_OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 	STAGE=3_place klayout -zz -r flow/scripts/image.py 2>&1 | tee $(FLOW_DIR)/logs/3_place_image.log
 
 # stage report and density by region on the placed database
@@ -73,48 +79,70 @@ place-reports: $(FLOW_DIR)/3_place.odb
 	CHEBBA_ODB=$< CHEBBA_DENSITY_REPORT=$(FLOW_DIR)/reports/3_place_regions.rpt \
 		$(OPENROAD) scripts/region_density.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place_regions.log
 
-.PHONY: cts route eco final gds route-reports
+.PHONY: cts route eco final gds fingerprint route-reports
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_eco2.odb
-final: $(FLOW_DIR)/6_final.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.fingerprint
 gds: $(FLOW_DIR)/6_final.gds
+fingerprint: $(FLOW_DIR)/6_final.fingerprint
 
 # register cloning, clock tree, and setup and hold repair
 $(FLOW_DIR)/stamps/cts.md5: $(FLOW_DIR)/3_place.odb FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/cts.tcl flow/scripts/gated_trees.tcl flow/scripts/scan_restitch.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.md5
-	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+	$(FLOW_OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 
 # global route, repair, antennas and detailed route
 $(FLOW_DIR)/stamps/route.md5: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/route.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.md5
-	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+	$(FLOW_OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
 # timing repair on the routed wires
 $(FLOW_DIR)/stamps/eco.md5: $(FLOW_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/eco.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/stamps/eco.md5
-	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco.log
+	$(FLOW_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco.log
 
 # second ECO round on the first round's wires
 $(FLOW_DIR)/stamps/eco2.md5: $(FLOW_DIR)/5_eco.odb FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/eco.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/stamps/eco2.md5
-	CHEBBA_ECO_IN=5_eco CHEBBA_ECO_OUT=5_eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco2.log
+	CHEBBA_ECO_IN=5_eco CHEBBA_ECO_OUT=5_eco2 $(FLOW_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_eco2.log
 
 # fill, final checks, netlist, DEF and GDS
 $(FLOW_DIR)/stamps/final.md5: $(FLOW_DIR)/5_eco2.odb FORCE
 	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/finish.tcl flow/scripts/image.py $(SDC_FILES))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/stamps/final.md5
-	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+	$(FLOW_OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 	STAGE=6_final klayout -zz -r flow/scripts/image.py 2>&1 | tee $(FLOW_DIR)/logs/6_final_image.log
+
+# placement fingerprint of the final database, and its cell list beside it
+$(FLOW_DIR)/6_final.fingerprint: $(FLOW_DIR)/6_final.odb scripts/fingerprint.tcl
+	CHEBBA_FINGERPRINT_MODE=write CHEBBA_ODB=$< CHEBBA_FINGERPRINT=$@ CHEBBA_FINGERPRINT_CELLS=$(FLOW_DIR)/6_final_cells.txt \
+		$(OPENROAD) scripts/fingerprint.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_fingerprint.log
+
+# base layers of a metal-only ECO against the release's fingerprint
+# The ECO stage takes the stamp as a prerequisite, so it stops when its start
+# database differs from the release.
+BASE_FINGERPRINT ?= runs/release_1.1.fingerprint
+BASE_CELLS ?=
+ECO_START_ODB ?= $(FLOW_DIR)/6_final.odb
+.PHONY: base-check
+base-check: $(FLOW_DIR)/stamps/base_check.ok
+
+$(FLOW_DIR)/stamps/base_check.ok: $(ECO_START_ODB) $(BASE_FINGERPRINT) scripts/fingerprint.tcl
+	@mkdir -p $(@D) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	CHEBBA_FINGERPRINT_MODE=compare CHEBBA_ODB=$(ECO_START_ODB) CHEBBA_FINGERPRINT=$(BASE_FINGERPRINT) \
+		CHEBBA_FINGERPRINT_LIST=$(BASE_CELLS) CHEBBA_FINGERPRINT_CELLS=$(FLOW_DIR)/reports/base_check_cells.txt \
+		$(OPENROAD) scripts/fingerprint.tcl 2>&1 | tee $(FLOW_DIR)/logs/base_check.log
+	touch $@
 
 # stage report on the routed database
 route-reports: $(FLOW_DIR)/5_route.odb
@@ -122,7 +150,7 @@ route-reports: $(FLOW_DIR)/5_route.odb
 		$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route_stages.log
 
 # tests that CI runs
-.PHONY: test test-model test-function test-flow test-checks test-scan
+.PHONY: test test-model test-function test-flow test-checks test-scan test-fingerprint
 test: test-model test-function test-flow test-checks test-scan
 	@echo "make test: every check passed"
 
@@ -142,6 +170,12 @@ test-scan: place
 
 test-checks: place
 	CHEBBA_CHECK_STAGES=place bash tests/checks/run.sh
+
+# fingerprint tests on the final database
+# CI builds only to placement, so test leaves this out. The cases also run on
+# the placed database (CHEBBA_ODB=$(FLOW_DIR)/3_place.odb).
+test-fingerprint: $(FLOW_DIR)/6_final.odb
+	CHEBBA_ODB=$< bash tests/fingerprint/run.sh
 
 # hand-off views of the final database
 # Every Liberty view is written in a session of its own, with one corner loaded.
@@ -231,7 +265,7 @@ clock-report: $(FLOW_DIR)/6_final.odb
 # final database; every step runs, and the summary lists each verdict
 SIGNOFF_SUMMARY := $(FLOW_DIR)/reports/signoff_summary.txt
 .PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.fingerprint
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	@: > $(SIGNOFF_SUMMARY)
 	@status=0; \
@@ -243,6 +277,11 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	  fi; \
 	  tail -n 3 $(FLOW_DIR)/logs/signoff_$$name.log; echo "$$verdict  $$name" | tee -a $(SIGNOFF_SUMMARY); }; \
 	step signoff signoff run signoff/chebba_pid.toml -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/chebba_pid -j $(THREADS); \
+	step current_density env CHEBBA_IR_DIR=$(BUILD)/signoff/chebba_pid/ir CHEBBA_ODB=$(FLOW_DIR)/6_final.odb \
+	  CHEBBA_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  CHEBBA_CD_REPORT=$(FLOW_DIR)/reports/6_final_current_density.rpt $(OPENROAD) -python scripts/current_density.py; \
+	step current_density_tests bash tests/current_density/run.sh $(BUILD)/signoff/chebba_pid/ir $(FLOW_DIR)/6_final.odb; \
+	step fingerprint_tests env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb bash tests/fingerprint/run.sh; \
 	step handoff make --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) handoff; \
 	step stage_report env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_STAGE_REPORT=$(FLOW_DIR)/reports/6_final_stages.rpt \
 	  $(OPENROAD) scripts/stage_report.tcl; \
