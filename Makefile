@@ -60,7 +60,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.md5
 
 # placement and setup repair
 $(FLOW_DIR)/stamps/place.md5: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/place.tcl flow/scripts/share_ties.tcl flow/scripts/gate_clone.tcl flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/image.py $(SDC_FILES))
+	$(call stamp,$< flow/scripts/load.tcl flow/scripts/rc.tcl flow/scripts/place.tcl flow/scripts/share_ties.tcl flow/scripts/spares.tcl flow/scripts/gate_clone.tcl flow/scripts/clone.tcl flow/scripts/scan_stitch.tcl flow/scripts/image.py $(SDC_FILES))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.md5
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log

@@ -49,7 +49,7 @@ proc rule_registers {} {
     if {![$master isSequential] || [string match *gcp* [$master getName]]} {
       continue
     }
-    if {[string match u_reset_sync.* [$inst getName]]} {
+    if {[string match u_reset_sync.* [$inst getName]] || [is_spare $inst]} {
       continue
     }
     lappend registers $inst

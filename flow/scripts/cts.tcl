@@ -329,7 +329,7 @@ set port_reach [expr {150 * $dbu}]
 set register_arrivals {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]] && ![is_spare $inst]} {
     lappend register_arrivals [pin_arrival [$inst findITerm CLK]]
   }
 }
@@ -580,7 +580,7 @@ set strong_master [[ord::get_db] findMaster sg13g2_buf_16]
 set upsized {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match *gcp* [$master getName]]} {
+  if {![$master isSequential] || [string match *gcp* [$master getName]] || [is_spare $inst]} {
     continue
   }
   set pin [get_pins -quiet "[$inst getName]/CLK"]
@@ -887,7 +887,7 @@ proc report_insertion {corner property channel} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set pin_name A_CLK
-    } elseif {[$master isSequential] && ![string match *gcp* [$master getName]]} {
+    } elseif {[$master isSequential] && ![string match *gcp* [$master getName]] && ![is_spare $inst]} {
       set pin_name CLK
     } else {
       continue

@@ -91,7 +91,7 @@ set dbu [$block getDbUnitsPerMicron]
 set slow_sinks [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] && ![$master isBlock]} {
+  if {(![$master isSequential] && ![$master isBlock]) || [is_spare $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -276,7 +276,7 @@ proc slow_edge_repair {slew_limit dont_use} {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$net getName] eq "clk" } continue
+    if {[$master isBlock] || [$net getName] eq "clk" || [is_spare $inst]} continue
     set worst 0.0
     set loads {}
     foreach iterm [$net getITerms] {

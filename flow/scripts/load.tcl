@@ -44,6 +44,13 @@ proc find_macro {master_name pattern} {
   return [lindex $found 0]
 }
 
+# Return true for a spare cell. The flow's own steps edit the database
+# directly, where do-not-touch does not bind them, so each leaves the spares
+# alone by name.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # Return a name for a new instance or net, based on a name and a number
 # that is raised until the name is free.
 proc free_name {kind base number} {

@@ -20,6 +20,9 @@ check_unconstrained
 # port buffers
 buffer_ports
 
+# spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
 # global placement
 # Timing-driven placement stays off, as in the scan flow that is known to work
 # on this kit. The read registers below cover the paths that need it most.
@@ -28,7 +31,7 @@ global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
 # Release the pass-through registers, which the floorplan held beside their
 # pins, so that legalization may move them.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![is_spare $inst]} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -49,7 +49,7 @@ set restitch_taps [dict create]
 set restitch_sinks [dict create]
 foreach inst [$restitch_block getInsts] {
   set pin [$inst findITerm SCD]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [is_spare $inst]} {
     continue
   }
   set source [restitch_source [$pin getNet]]

@@ -60,7 +60,7 @@ set scan_flops {}
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set master_name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [is_spare $inst]} {
     continue
   }
   if {![string match sg13g2_sdfrbp* $master_name] && ![string match sg13g2_sdfbbp* $master_name]} {

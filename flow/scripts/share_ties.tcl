@@ -18,7 +18,7 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
   set ties {}
   set loads {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tie_master} {
+    if {[[$inst getMaster] getName] ne $tie_master || [is_spare $inst]} {
       continue
     }
     set net NULL
