@@ -486,6 +486,69 @@ TopMetal2 is left to the chip. Signals are routed on Metal2 to Metal5, and
 the clock on Metal4 and Metal5. The static IR drop limit is 3% of 1.2 V on
 each rail, fed from the TopMetal1 pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix change the function in metal alone. They are
+placed in groups, each a block of three rows 17.76 um wide that is narrow
+enough for the west strip beside the pass-through flip-flops.
+
+==================  ====================  =====  ====================================================
+Cell                Master                Count  Use in a fix
+==================  ====================  =====  ====================================================
+Inverter            ``sg13g2_inv_1``      2      Polarity, and with a NAND2 or NOR2 any gate
+NAND2, NOR2         ``sg13g2_nand2_1``,   2 + 2  The bulk of any small cone (nand2 is the design's
+                    ``sg13g2_nor2_1``            most used gate after the flip-flop)
+AOI21, OAI21        ``sg13g2_a21oi_1``,   1 + 1  An AND-OR term, such as a qualified enable, in one cell
+                    ``sg13g2_o21ai_1``
+MUX2                ``sg13g2_mux2_1``     1      A changed select or a bypass
+XOR2                ``sg13g2_xor2_1``     1      A compare or a parity bit
+Buffer              ``sg13g2_buf_2``      1      A long new wire, or a load taken off a busy net
+Flip-flop           ``sg13g2_sdfrbpq_1``  1      A new pipeline bit, of the design's own scan kind
+Tie low             ``sg13g2_tielo``      4      Ties every input of the group, seven pins at most
+==================  ====================  =====  ====================================================
+
+A group covers about a disc of 100 um radius, straight-line distance, so
+that a fix finds its cells within the reach of its own stage. The groups
+stand on a staggered grid, 170 um along the rows and 150 um across them,
+with every other grid row offset by half a pitch. One staggered point
+serves about 170 x 150 = 25,500 um2, so the 1.46 mm2 of rows would need 57
+groups without edges. The regions' edges raise this to 80: 52 in the logic
+column, 11 in each lane channel (two grid rows in 267 um between the pin
+bands) and 6 in the west strip, where a single column of groups 181 um apart
+reaches the strip's cells beside the macros, more than 118 um from either
+channel. The flow places each group at the legal place nearest its grid
+point, clear of macros, hard blockages and fixed cells.
+
+A group takes 163.3 um2 of spare cells and 29.0 um2 of tie cells, so 80
+groups take 960 spare cells, 320 tie cells and 15,386 um2. That is 2.3% of
+release 1.1's final standard-cell area (668,790 um2, run r30) and 2.6% of
+its area at placement.
+
+Every input of a spare is tied low, and every output is left open. The
+spare flip-flop has its data, scan data, scan enable, clock and reset tied
+low, so it stays off the clock tree, held in reset and off the scan chains.
+A clock leaf with room cannot be promised for a fix, because the tree fills
+leaves up to the library's fanout of 8, and a spare on a leaf would cost
+clock power and skew for a cell that may never be used. A fix that uses the
+spare flip-flop must therefore connect its clock to a leaf with fewer than
+8 loads (the spare report gives the nearest one for each spare flip-flop),
+or through the group's spare buffer from a leaf, connect its reset to the
+reset net of the stage that it joins, take it off its tie cells, and check
+hold at the fast corner on that leaf. Its scan data input stays on its own
+tie cell, so the flip-flop stays off the chains and the fix's record lists
+it as a register without scan.
+
+The spares are placed in the place stage before global placement, by
+``flow/scripts/spares.tcl``, fixed and marked do-not-touch with their tie
+nets, so that repair, sizing, the clock tree and the ECO rounds never use
+them. The flow's own steps edit the database directly, where do-not-touch
+does not bind them, so the register cloning, tie sharing, scan stitching and
+restitching, and the clock tree stage's register loops leave ``spare_*``
+alone by name. Each spare flip-flop's scan data input shares its tie net
+with no other scan data input, so that the restitch can never read it as a
+scan link. The own checks count the spares by name on a line of their own.
+
 Flow
 ----
 

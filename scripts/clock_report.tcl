@@ -133,12 +133,17 @@ if {$corner ne ""} {
   # Time the design once, so that every clock pin has its arrivals.
   report_worst_slack -max > /dev/null
 
-  # collect the rising-edge arrival at every register clock pin
+  # Collect the rising-edge arrival at every register clock pin. The spare
+  # flip-flops have their clock tied low, off the tree, so they are left out
+  # by name.
   foreach group [dict keys $groups] {
     set arrivals($group) [list]
   }
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_spare $inst]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     switch -glob -- $master {
       RM_IHPSG13_1P_256x64_* {set group buffer}
@@ -180,11 +185,20 @@ if {$repeaters == 0 || $widest > $tree_fanout} {
   cannot_run "no clock tree in $odb_file: the net $widest_net drives $widest clock pins, so clk can only be timed as an ideal clock"
 }
 
+# count the spare flip-flops
+set spare_flops 0
+foreach cell [all_registers -edge_triggered -cells] {
+  if {[is_spare [sta::sta_to_db_inst $cell]]} {
+    incr spare_flops
+  }
+}
+
 # utilization
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set fill_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -194,6 +208,9 @@ foreach inst [$block getInsts] {
     set fill_area [expr {$fill_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set core [$block getCoreArea]
@@ -223,6 +240,7 @@ set lines [list]
 lappend lines "Chebba-PID clock report, rising-edge arrival at the clock pins without OCV derates"
 lappend lines "database $odb_file"
 lappend lines "clock network: $repeaters buffers and inverters, $gates clock gates"
+lappend lines "spare flip-flops: $spare_flops (by name spare_*), off the clock tree, left out of the arrival figures"
 lappend lines ""
 lappend lines [format "%-6s %-15s %6s %9s %9s %9s %9s" corner group pins "min (ns)" "max (ns)" "mean (ns)" "skew (ns)"]
 foreach name [dict keys $corner_views] {
@@ -238,7 +256,8 @@ foreach name [dict keys $corner_views] {
   lappend lines "$name earliest $early, latest $late"
 }
 lappend lines ""
-lappend lines [format "standard cells %12.0f um2 (fill of %.0f um2 left out)" $cell_area $fill_area]
+lappend lines [format "standard cells %12.0f um2 (fill of %.0f um2 left out, spare cells of %.0f um2 included)" \
+  $cell_area $fill_area $spare_area]
 lappend lines [format "macros         %12.0f um2" $macro_area]
 lappend lines [format "core           %12.0f um2" $core_area]
 lappend lines [format "utilization    %12.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

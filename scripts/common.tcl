@@ -101,3 +101,8 @@ proc check_annotation {} {
     cannot_run "[llength $missing] driven nets without parasitics and $partial partly without, among them [lrange $missing 0 4]"
   }
 }
+
+# Return true for a spare cell, which is known by its name alone
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}

@@ -113,13 +113,15 @@ lassign [sort_instances $block] macros cells physical
 # Sum the area of cells by kind; the total comes under the key "all"
 proc cell_areas {cells} {
   set groups [dict create "scan flip-flops" {0 0.0} "clock gates" {0 0.0} "buffers and inverters" {0 0.0} \
-    "delay cells" {0 0.0} "other logic" {0 0.0}]
+    "delay cells" {0 0.0} "other logic" {0 0.0} "spare cells" {0 0.0}]
   set total 0.0
   foreach inst $cells {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set name [$master getName]
-    if {[string match sg13g2_sdf* $name]} {
+    if {[is_spare $inst]} {
+      set group "spare cells"
+    } elseif {[string match sg13g2_sdf* $name]} {
       set group "scan flip-flops"
     } elseif {[string match *lgcp* $name]} {
       set group "clock gates"
@@ -169,7 +171,7 @@ if {abs($start_cores - $core_area) > 1.0} {
 set utilization [expr {100.0 * ([lindex [dict get $start_groups all] 1] + $macro_area) / $core_area}]
 set placed_utilization [expr {100.0 * ([lindex [dict get $placed_groups all] 1] + $macro_area) / $core_area}]
 report_rule utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-  [format "%.1f%% entering placement (plan %.0f +-%.0f points), %.1f%% placed" \
+  [format "%.1f%% entering placement (plan %.0f +-%.0f points), %.1f%% placed with the spare cells" \
     $utilization $target_utilization $utilization_margin $placed_utilization]
 detail [format "%-22s %-29s %s" "" "entering placement" "placed"]
 dict for {group figures} $start_groups {
@@ -179,6 +181,9 @@ dict for {group figures} $start_groups {
 detail [format "%-22s %6d cells %11.0f um2" "macros" [llength $macros] $macro_area]
 detail [format "%-22s %11.0f um2 (%.1f x %.1f um), %d physical-only cells left out" \
   "core" $core_area [um [$core dx]] [um [$core dy]] $physical]
+lassign [dict get $placed_groups "spare cells"] spare_count spare_area
+detail [format "spare cells: %d (by name spare_*), %.0f um2, counted in the placed utilization because they take row area" \
+  $spare_count $spare_area]
 
 # Check the die aspect
 set target_aspect 1.6
@@ -509,10 +514,14 @@ puts "checking scan"
 set scan_masters {sg13g2_sdfrbp* sg13g2_sdfbbp*}
 set flops [list]
 set plain [list]
+set spare_flops 0
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock]} continue
   lappend flops $inst
+  if {[is_spare $inst]} {
+    incr spare_flops
+  }
   set master_name [[$inst getMaster] getName]
   set scan 0
   foreach pattern $scan_masters {
@@ -525,7 +534,7 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
 }
 report_rule "scan flip-flops" [expr {[llength $flops] > 0 && [llength $plain] == 0}] \
-  "[expr {[llength $flops] - [llength $plain]}] of [llength $flops] flip-flops are scan flip-flops"
+  "[expr {[llength $flops] - [llength $plain]}] of [llength $flops] flip-flops are scan flip-flops, $spare_flops of them spare"
 foreach line [lrange $plain 0 9] {
   detail "not scan: $line"
 }
@@ -607,6 +616,7 @@ if {[llength $chain_ports] == 0} {
 } else {
   set lengths [list]
   set problems [list]
+  array set on_chain {}
   foreach port $chain_ports {
     set length 0
     set current $port
@@ -617,6 +627,7 @@ if {[llength $chain_ports] == 0} {
         lappend problems "$label feeds [llength $next] scan data pins"
       }
       set current [lindex $next 0]
+      set on_chain($current) 1
       incr length
       if {$length > [llength $flops]} {
         lappend problems "loop after $port"
@@ -628,9 +639,17 @@ if {[llength $chain_ports] == 0} {
       lappend problems "the chain from $port reaches no scan output port"
     }
   }
-  set on_chains [tcl::mathop::+ {*}$lengths]
-  if {$on_chains != [llength $flops]} {
-    lappend problems "[expr {[llength $flops] - $on_chains}] flip-flops are on no chain"
+
+  # Leave the spare flip-flops out by name. Their scan pins are tied low,
+  # so no chain reaches them.
+  set off_chains [list]
+  foreach inst $flops {
+    if {![info exists on_chain($inst)] && ![is_spare $inst]} {
+      lappend off_chains [leaf_name $inst]
+    }
+  }
+  if {[llength $off_chains] > 0} {
+    lappend problems "[llength $off_chains] flip-flops are on no chain, among them [lrange $off_chains 0 2]"
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   if {$spread > 1} {
@@ -644,6 +663,7 @@ if {[llength $chain_ports] == 0} {
   foreach port $chain_ports length $lengths {
     detail "$port: $length flip-flops"
   }
+  detail "spare flip-flops: $spare_flops (by name spare_*), left out of the chains"
   foreach line $problems {
     detail $line
   }

@@ -76,18 +76,27 @@ foreach {name box} $regions {
 }
 
 # Add up row and cell area per region
+# The spare cells take row area, so they stay in the density and are also
+# counted apart.
 set rows [lmap row [$block getRows] {box_list [$row getBBox]}]
 set cells [list]
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} continue
-  lappend cells [box_list [$inst getBBox]]
+  set spare [is_spare $inst]
+  lappend cells [concat [box_list [$inst getBBox]] $spare]
+  if {$spare} {
+    incr spare_count
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
 }
 set lines [list]
 lappend lines "Chebba-PID standard-cell density by region"
 lappend lines "database $odb_file"
 lappend lines ""
-lappend lines [format "%-20s %-27s %12s %12s %7s %8s" region "x, y (um)" "rows (um2)" "cells (um2)" cells density]
+lappend lines [format "%-20s %-27s %12s %12s %7s %6s %8s" region "x, y (um)" "rows (um2)" "cells (um2)" cells spares density]
 set failed 0
 foreach {name box} $regions {
   set free 0.0
@@ -102,15 +111,17 @@ foreach {name box} $regions {
   }
   set used 0.0
   set count 0
+  set spares 0
   foreach cell $cells {
-    set area [overlap $cell $box]
+    set area [overlap [lrange $cell 0 3] $box]
     if {$area > 0} {
       set used [expr {$used + $area}]
-      lassign $cell x0 y0 x1 y1
+      lassign $cell x0 y0 x1 y1 spare
       set cx [expr {($x0 + $x1) / 2}]
       set cy [expr {($y0 + $y1) / 2}]
       if {$cx >= [lindex $box 0] && $cx < [lindex $box 2] && $cy >= [lindex $box 1] && $cy < [lindex $box 3]} {
         incr count
+        incr spares $spare
       }
     }
   }
@@ -119,14 +130,17 @@ foreach {name box} $regions {
     [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 2] / double($dbu)}] \
     [expr {[lindex $box 1] / double($dbu)}] [expr {[lindex $box 3] / double($dbu)}]]
   if {$free <= 0} {
-    lappend lines [format "%-20s %-27s %12s %12.0f %7d %8s" $name $extent "no rows" [expr {$used / $scale}] $count FAIL]
+    lappend lines [format "%-20s %-27s %12s %12.0f %7d %6d %8s" $name $extent "no rows" [expr {$used / $scale}] \
+      $count $spares FAIL]
     set failed 1
   } else {
-    lappend lines [format "%-20s %-27s %12.0f %12.0f %7d %7.1f%%" $name $extent \
-      [expr {$free / $scale}] [expr {$used / $scale}] $count [expr {100.0 * $used / $free}]]
+    lappend lines [format "%-20s %-27s %12.0f %12.0f %7d %6d %7.1f%%" $name $extent \
+      [expr {$free / $scale}] [expr {$used / $scale}] $count $spares [expr {100.0 * $used / $free}]]
   }
 }
 lappend lines ""
+lappend lines [format "spare cells: %d (by name spare_*), %.0f um2, kept in the cells and the density because they take row area" \
+  $spare_count $spare_area]
 if {$failed} {
   lappend lines "FAIL: a region has no free rows"
 } else {

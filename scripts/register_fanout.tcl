@@ -71,9 +71,12 @@ proc count_loads {net} {
 }
 
 # Count the loads of every flip-flop
+# The spare flip-flops are left out by name, because their outputs are open
+# until a fix connects them.
 puts "tracing the flip-flop outputs"
 set counts [list]
 set excluded 0
+set spares 0
 set flops 0
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
@@ -82,6 +85,10 @@ foreach cell [all_registers -cells -edge_triggered] {
   }
   set name [short_name [$inst getName]]
   incr flops
+  if {[is_spare $inst]} {
+    incr spares
+    continue
+  }
   set skip 0
   foreach pattern $excluded_patterns {
     if {[string match $pattern $name]} {
@@ -100,8 +107,8 @@ foreach cell [all_registers -cells -edge_triggered] {
   }
   lappend counts [list $name $loads]
 }
-if {$flops == 0} {
-  cannot_run "the database has no flip-flop"
+if {$flops == $spares} {
+  cannot_run "the database has no flip-flop other than spares"
 }
 set counts [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 $counts]]
 
@@ -122,6 +129,7 @@ set lines [list]
 lappend lines "Chebba-PID register fanout, loads counted through buffers and inverters"
 lappend lines "database $odb_file"
 lappend lines "$flops flip-flops, $excluded in the reset synchronizer left out, limit $limit loads"
+lappend lines "spare flip-flops: $spares (by name spare_*), left out of the table"
 lappend lines ""
 if {$shown == 0} {
   set shown [llength $counts]

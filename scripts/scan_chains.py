@@ -68,16 +68,23 @@ def check_members():
     missing = [name for name in on_chains if name not in scan_data]
     if missing:
         problems.append(f"{len(missing)} listed flip-flops are not in the netlist, among them {missing[0]}")
+
+    # Leave the spare flip-flops out by name. Their scan pins are tied low
+    # until a fix connects them.
     clones = 0
+    spares = 0
     for name in sorted(set(scan_data) - set(on_chains)):
         original = re.sub(r"_clone\d+$", "", name)
-        if original != name and original in scan_data and scan_data[original] == scan_data[name]:
+        if name.startswith("spare_"):
+            spares += 1
+        elif original != name and original in scan_data and scan_data[original] == scan_data[name]:
             clones += 1
         else:
             problems.append(f"{name} is on no chain")
 
     print(f"scan flip-flops: {len(scan_data)}, {len(on_chains)} on chains, {clones} clones beside their originals",
           file=sys.stderr)
+    print(f"spare flip-flops: {spares} (by name spare_*), left out of the chains", file=sys.stderr)
     for problem in problems[:10]:
         print(problem, file=sys.stderr)
     for chain in range(chain_count):

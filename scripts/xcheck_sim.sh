@@ -98,17 +98,35 @@ if ! timeout "$limit" yosys -q -s "$work/elaborate.ys" > "$work/elaborate.log" 2
   cannot_run "the RTL does not elaborate (log $work/elaborate.log)"
 fi
 
-# Size the scan load for eight chains balanced within one flip-flop, with some margin.
-scan_flops=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist")
-shift_cycles=${CHEBBA_XCHECK_SHIFT:-$(( (scan_flops + 7) / 8 + 8 ))}
-no_enable=$(python3 - "$netlist" <<'EOF'
+# Count the scan flip-flops, the spares apart. A spare flip-flop is known by
+# its name (spare_*), and it stays out of the scan load as long as its output
+# is open. It is held when its reset and clock are tied low.
+read -r scan_flops spare_flops held_spares no_enable < <(python3 - "$netlist" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
-cells = re.findall(r"^\s*sg13g2_sdf\w*\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
-print(sum(1 for _, pins in cells if ".SCE(" not in pins))
+low = {"1'b0"} | set(re.findall(r"^\s*sg13g2_tielo\s+\S+\s*\(\s*\.L_LO\(([^()]*?)\s*\)", text, re.M))
+cells = re.findall(r"^\s*sg13g2_sdf\w*\s+\\?(\S+)\s*\((.*?)\);", text, re.M | re.S)
+scan = spares = held = no_enable = 0
+for name, body in cells:
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    if name.startswith("spare_") and not pins.get("Q"):
+        spares += 1
+        held += pins.get("RESET_B") in low and pins.get("CLK") in low
+        continue
+    scan += 1
+    no_enable += "SCE" not in pins
+print(scan, spares, held, no_enable)
 EOF
 )
+[ -n "${no_enable:-}" ] || cannot_run "the scan flip-flops of $netlist could not be counted"
+
+# Size the scan load for eight chains balanced within one flip-flop, with some margin.
+shift_cycles=${CHEBBA_XCHECK_SHIFT:-$(( (scan_flops + 7) / 8 + 8 ))}
 echo "netlist: $scan_flops scan flip-flops, $shift_cycles shift cycles for the scan load"
+echo "spare flip-flops: $spare_flops (by name spare_*), left out of the scan load, $held_spares held in reset with the clock tied low"
+if [ "$held_spares" -ne "$spare_flops" ]; then
+  echo "note: $((spare_flops - held_spares)) spare flip-flops are not held in reset with the clock low; their outputs are open, so the outputs checked here do not depend on them"
+fi
 if [ "$no_enable" -gt 0 ]; then
   echo "note: $no_enable scan flip-flops have no scan enable, so their outputs stay unknown until the chains are stitched"
 fi

@@ -129,6 +129,30 @@ floorplan_case top_routing_layer "top routing layer"
 floorplan_case plain_flop "scan flip-flops"
 floorplan_case break_chain "scan chains"
 
+# Make a database with one scan flip-flop added, its inputs tied low and its
+# output open
+add_flop() {
+  local name=$1 source=$2 flop=$3
+  if ! CHEBBA_GOOD_ODB=$source CHEBBA_BAD_ODB=$work/$name.odb CHEBBA_FLOP_NAME=$flop \
+      $openroad "$root/tests/checks/added_flop.tcl" > "$work/$name.mutate.log" 2>&1 || [ ! -f "$work/$name.odb" ]; then
+    result fail "$name" "the case script made no database (log $work/$name.mutate.log)"
+    return 1
+  fi
+}
+
+# spare flip-flops, which the chain check leaves out by name alone
+spare_flop_odb=""
+if add_flop floorplan_spare_flop "$good_odb" spare_g99_flop; then
+  spare_flop_odb=$work/floorplan_spare_flop.odb
+  check floorplan_spare_flop pass "spare flip-flops: [1-9][0-9]* \(by name spare_\*\), left out of the chains" \
+    floorplan_check CHEBBA_ODB="$spare_flop_odb" CHEBBA_START_ODB="$start_odb"
+fi
+if add_flop floorplan_stray_flop "$good_odb" stray_scan_flop; then
+  check_bad floorplan_stray_flop floorplan_good "^PASS  scan chains" "on no chain, among them stray_scan_flop" \
+    floorplan_check CHEBBA_ODB="$work/floorplan_stray_flop.odb" CHEBBA_START_ODB="$start_odb"
+  rm -f "$work/floorplan_stray_flop.odb"
+fi
+
 # region density
 check density_good pass "every region found" region_density CHEBBA_ODB="$good_odb"
 check_bad_odb remove_macro density_good "every region found" "regions cannot be found" region_density
@@ -163,6 +187,11 @@ if mutate_odb buffer_register; then
   rm -f "$work/buffer_register.odb"
 fi
 check fanout_no_database fail "does not exist" register_fanout CHEBBA_ODB="$work/missing.odb"
+if [ -n "$spare_flop_odb" ]; then
+  check fanout_spare_flop pass "^spare flip-flops: [1-9][0-9]* \(by name spare_\*\), left out of the table" \
+    register_fanout CHEBBA_ODB="$spare_flop_odb" CHEBBA_FANOUT_LIMIT=100000 CHEBBA_FANOUT_SHOW=0
+  rm -f "$spare_flop_odb"
+fi
 
 # clock report
 if [ "$stages" = all ]; then
@@ -171,6 +200,18 @@ if [ "$stages" = all ]; then
   check_bad clock_no_tree clock_good "^slow +flip-flops" "no clock tree" clock_report CHEBBA_ODB="$good_odb"
   check_bad clock_no_clock clock_good "^fast +flip-flops" "defines no clock" clock_report \
     CHEBBA_ODB="$cts_odb" CHEBBA_SDC="$cases/no_clock.sdc"
+
+  # An added flip-flop with its clock tied low is left out only by a spare name.
+  if add_flop clock_spare_flop "$cts_odb" spare_g99_flop; then
+    check clock_spare_flop pass "^spare flip-flops: [1-9][0-9]* \(by name spare_\*\), off the clock tree" clock_report \
+      CHEBBA_ODB="$work/clock_spare_flop.odb"
+    rm -f "$work/clock_spare_flop.odb"
+  fi
+  if add_flop clock_unclocked_flop "$cts_odb" stray_scan_flop; then
+    check_bad clock_unclocked_flop clock_good "^slow +flip-flops" "no clock arrives at stray_scan_flop/CLK" clock_report \
+      CHEBBA_ODB="$work/clock_unclocked_flop.odb"
+    rm -f "$work/clock_unclocked_flop.odb"
+  fi
 else
   echo "NOT RUN  clock report cases: they need a clock-tree database (CHEBBA_CHECK_STAGES=all)"
 fi
@@ -229,6 +270,12 @@ fi
 
 # reset X check
 check_shell xcheck_good pass "^xcheck: PASS" xcheck_sim.sh "$good_odb"
+if grep -Eq "^spare flip-flops: ([0-9]+) \(by name spare_\*\), left out of the scan load, \1 held in reset" \
+    "$work/xcheck_good.log"; then
+  result pass xcheck_spares
+else
+  result fail xcheck_spares "the good run does not show every spare flip-flop held in reset (log $work/xcheck_good.log)"
+fi
 if ! grep -q "^PASS  netlist" "$work/xcheck_good.log"; then
   result fail xcheck_untied_reset "the good run shows no '^PASS  netlist', so this case proves nothing"
 elif ! python3 "$cases/xcheck_untied_reset.py" "$work/xcheck_good/netlist.v" "$work/xcheck_untied_reset.v" \

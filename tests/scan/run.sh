@@ -88,6 +88,25 @@ fi
 check_case stray_flop stray 1 1 "_stray is on no chain"
 check_case clone clone 2 0 "1 clones beside their originals"
 
+# The same flip-flop beside the chains passes under a spare name.
+if python3 "$root/tests/cases/scan/netlist_case.py" "$good_netlist" "$chains" "$work/spare_stray.v" stray 1 \
+    > "$work/spare_flop.case.log" 2>&1 && python3 - "$work/spare_stray.v" "$work/spare_flop.v" \
+    >> "$work/spare_flop.case.log" 2>&1 << 'EOF'
+import re, sys
+text, count = re.subn(r"\\?\S+_stray(?=\s)", "spare_g99_flop", open(sys.argv[1]).read(), count=1)
+if count != 1:
+    sys.exit("no stray flip-flop to rename")
+open(sys.argv[2], "w").write(text)
+print("stray flip-flop renamed spare_g99_flop")
+EOF
+then
+  cat "$work/spare_flop.case.log"
+  check spare_flop 0 "^spare flip-flops: [1-9][0-9]* \(by name spare_\*\), left out of the chains" \
+    "$work/spare_flop.v" "$chains"
+else
+  result fail spare_flop "no netlist made (log $work/spare_flop.case.log)"
+fi
+
 # scan links that the order check cannot follow, which must stop it
 check_case logic_cell logic 6 2 "driven by sg13g2_and2_1 scan_case_and, which the tracer does not follow"
 check_case undriven_net open 7 2 "net scan_case_open has no standard-cell driver"
