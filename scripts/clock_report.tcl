@@ -4,14 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts common.tcl]
 
 # latest database with a clock tree
-set odb_file ""
-foreach stage {6_final 5_route 4_cts} {
-  if {[file exists $root/build/flow/$stage.odb]} {
-    set odb_file $root/build/flow/$stage.odb
-    break
-  }
-}
-set odb_file [setting CHEBBA_ODB $odb_file]
+set odb_file [setting CHEBBA_ODB [latest_odb $root ""]]
 set sdc_file [setting CHEBBA_SDC $root/constraints/chebba_pid_func.sdc]
 set report_file [setting CHEBBA_CLOCK_REPORT ""]
 set corner [setting CHEBBA_CLOCK_CORNER ""]
@@ -51,56 +44,17 @@ if {$block eq "NULL"} {
   cannot_run "$odb_file holds no block"
 }
 
-# Find the clock network from the clock port through buffers, inverters and
-# gates, and the most clock pins that one of its nets drives
+# Find the clock network and the most clock pins that one of its nets drives
 proc clock_network {block} {
-  set port [$block findBTerm clk]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  set tree [clock_tree $block]
+  if {$tree eq ""} {
     cannot_run "the database has no clk port on a net"
   }
-  set repeaters 0
-  set gates 0
+  lassign $tree repeaters gates nets
   set widest_net ""
   set widest 0
-  set pending [list [$port getNet]]
-  set seen [dict create]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set kind sink
-      if {![$master isBlock]} {
-        set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-        if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-          set kind repeater
-        } elseif {[string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-          set kind gate
-        }
-      }
-      if {$kind ne "repeater"} {
-        incr sinks
-      }
-      if {$kind eq "sink" || [dict exists $seen [$inst getId]]} {
-        continue
-      }
-      dict set seen [$inst getId] 1
-      if {$kind eq "repeater"} {
-        incr repeaters
-      } else {
-        incr gates
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
+  foreach entry $nets {
+    lassign $entry net driver_kind sinks
     if {$sinks > $widest} {
       set widest $sinks
       set widest_net [short_name [$net getName]]

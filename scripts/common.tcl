@@ -106,3 +106,91 @@ proc check_annotation {} {
 proc is_spare {inst} {
   return [string match spare_* [$inst getName]]
 }
+
+# Return the latest database of the flow after the clock tree, or the
+# fallback when there is none
+proc latest_odb {root fallback} {
+  foreach stage {6_final 5_route 4_cts} {
+    if {[file exists $root/build/flow/$stage.odb]} {
+      return $root/build/flow/$stage.odb
+    }
+  }
+  return $fallback
+}
+
+# Derive the floorplan regions from the four buffer macros of the column
+# and the core box, in database units. The calling script defines
+# cannot_run.
+proc plan_regions {column core} {
+  if {[llength $column] != 4} {
+    cannot_run "found [llength $column] buffer macros, so the regions cannot be found"
+  }
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set column [lsort -real -decreasing -index 1 $column]
+  set column_x0 [tcl::mathfunc::min {*}[lmap box $column {lindex $box 0}]]
+  set column_x1 [tcl::mathfunc::max {*}[lmap box $column {lindex $box 2}]]
+  lassign $column top upper lower bottom
+  set third [expr {($core_y1 - $core_y0) / 3}]
+  return [list \
+    "west strip" [list $core_x0 $core_y0 $column_x0 $core_y1] \
+    "north lane channel" [list $column_x0 [lindex $upper 3] $column_x1 [lindex $top 1]] \
+    "south lane channel" [list $column_x0 [lindex $bottom 3] $column_x1 [lindex $lower 1]] \
+    "logic column north" [list $column_x1 [expr {$core_y1 - $third}] $core_x1 $core_y1] \
+    "logic column middle" [list $column_x1 [expr {$core_y0 + $third}] $core_x1 [expr {$core_y1 - $third}]] \
+    "logic column south" [list $column_x1 $core_y0 $core_x1 [expr {$core_y0 + $third}]]]
+}
+
+# Walk the clock network from the clk port through buffers, inverters and
+# clock gates. Return the repeater count, the gate count and one entry a net
+# in the order walked: the net, its driver kind (port, repeater or gate), its
+# clock pins and its input loads. Return nothing when clk is on no net.
+proc clock_tree {block} {
+  set port [$block findBTerm clk]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return ""
+  }
+  set repeaters 0
+  set gates 0
+  set nets [list]
+  set pending [list [list [$port getNet] port]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net driver_kind
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set kind sink
+      if {[is_repeater $master]} {
+        set kind repeater
+      } elseif {[string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set kind gate
+      }
+      if {$kind ne "repeater"} {
+        incr sinks
+      }
+      if {$kind eq "sink" || [dict exists $seen [$inst getId]]} {
+        continue
+      }
+      dict set seen [$inst getId] 1
+      if {$kind eq "repeater"} {
+        incr repeaters
+      } else {
+        incr gates
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $kind]
+        }
+      }
+    }
+    lappend nets [list $net $driver_kind $sinks $loads]
+  }
+  return [list $repeaters $gates $nets]
+}

@@ -34,7 +34,7 @@ puts "reading $odb_file"
 read_db $odb_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-lassign [box_list [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set core [box_list [$block getCoreArea]]
 
 # Find the macro column, north to south
 set column [list]
@@ -51,23 +51,9 @@ foreach blockage [$block getBlockages] {
     lappend obstacles [box_list [$blockage getBBox]]
   }
 }
-if {[llength $column] != 4} {
-  cannot_run "found [llength $column] buffer macros, so the regions cannot be found"
-}
-set column [lsort -real -decreasing -index 1 $column]
-set column_x0 [tcl::mathfunc::min {*}[lmap box $column {lindex $box 0}]]
-set column_x1 [tcl::mathfunc::max {*}[lmap box $column {lindex $box 2}]]
-lassign $column top upper lower bottom
 
 # Derive the regions from the column
-set third [expr {($core_y1 - $core_y0) / 3}]
-set regions [list \
-  "west strip" [list $core_x0 $core_y0 $column_x0 $core_y1] \
-  "north lane channel" [list $column_x0 [lindex $upper 3] $column_x1 [lindex $top 1]] \
-  "south lane channel" [list $column_x0 [lindex $bottom 3] $column_x1 [lindex $lower 1]] \
-  "logic column north" [list $column_x1 [expr {$core_y1 - $third}] $core_x1 $core_y1] \
-  "logic column middle" [list $column_x1 [expr {$core_y0 + $third}] $core_x1 [expr {$core_y1 - $third}]] \
-  "logic column south" [list $column_x1 $core_y0 $core_x1 [expr {$core_y0 + $third}]]]
+set regions [plan_regions $column $core]
 foreach {name box} $regions {
   lassign $box x0 y0 x1 y1
   if {$x1 <= $x0 || $y1 <= $y0} {

@@ -4,14 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts common.tcl]
 
 # latest database of the flow
-set odb_file $root/build/flow/3_place.odb
-foreach stage {6_final 5_route 4_cts} {
-  if {[file exists $root/build/flow/$stage.odb]} {
-    set odb_file $root/build/flow/$stage.odb
-    break
-  }
-}
-set odb_file [setting CHEBBA_ODB $odb_file]
+set odb_file [setting CHEBBA_ODB [latest_odb $root $root/build/flow/3_place.odb]]
 set limit [setting CHEBBA_FANOUT_LIMIT 24]
 set shown [setting CHEBBA_FANOUT_SHOW 20]
 set report_file [setting CHEBBA_FANOUT_REPORT ""]

@@ -4,14 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts common.tcl]
 
 # latest database of the flow
-set odb_file $root/build/flow/3_place.odb
-foreach stage {6_final 5_route 4_cts} {
-  if {[file exists $root/build/flow/$stage.odb]} {
-    set odb_file $root/build/flow/$stage.odb
-    break
-  }
-}
-set odb_file [setting CHEBBA_ODB $odb_file]
+set odb_file [setting CHEBBA_ODB [latest_odb $root $root/build/flow/3_place.odb]]
 set report_file [setting CHEBBA_SPARE_REPORT ""]
 set table_file [setting CHEBBA_SPARE_TABLE ""]
 
@@ -98,28 +91,10 @@ foreach inst [$block getInsts] {
     lappend column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-if {[llength $column] != 4} {
-  cannot_run "found [llength $column] buffer macros, so the regions cannot be found"
-}
 
 # Derive the regions from the column
 set core [$block getCoreArea]
-set core_x0 [$core xMin]
-set core_y0 [$core yMin]
-set core_x1 [$core xMax]
-set core_y1 [$core yMax]
-set column [lsort -real -decreasing -index 1 $column]
-set column_x0 [tcl::mathfunc::min {*}[lmap box $column {lindex $box 0}]]
-set column_x1 [tcl::mathfunc::max {*}[lmap box $column {lindex $box 2}]]
-lassign $column top upper lower bottom
-set third [expr {($core_y1 - $core_y0) / 3}]
-set regions [list \
-  "west strip" [list $core_x0 $core_y0 $column_x0 $core_y1] \
-  "north lane channel" [list $column_x0 [lindex $upper 3] $column_x1 [lindex $top 1]] \
-  "south lane channel" [list $column_x0 [lindex $bottom 3] $column_x1 [lindex $lower 1]] \
-  "logic column north" [list $column_x1 [expr {$core_y1 - $third}] $core_x1 $core_y1] \
-  "logic column middle" [list $column_x1 [expr {$core_y0 + $third}] $core_x1 [expr {$core_y1 - $third}]] \
-  "logic column south" [list $column_x1 $core_y0 $core_x1 [expr {$core_y0 + $third}]]]
+set regions [plan_regions $column [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 
 proc region_of {x y} {
   foreach {name box} $::regions {
@@ -324,46 +299,12 @@ foreach inst $others {
 puts "finding the clock tree"
 set leaves [list]
 set tree_built 0
-set port [$block findBTerm clk]
-if {$port ne "NULL" && [$port getNet] ne "NULL"} {
-  set repeaters 0
+set tree [clock_tree $block]
+if {$tree ne ""} {
+  lassign $tree repeaters gates nets
   set widest 0
-  set pending [list [list [$port getNet] port]]
-  set seen [dict create]
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net driver_kind
-    set pending [lrange $pending 1 end]
-    set sinks 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr loads
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set kind sink
-      if {[is_repeater $master]} {
-        set kind repeater
-      } elseif {[string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set kind gate
-      }
-      if {$kind ne "repeater"} {
-        incr sinks
-      }
-      if {$kind eq "sink" || [dict exists $seen [$inst getId]]} {
-        continue
-      }
-      dict set seen [$inst getId] 1
-      if {$kind eq "repeater"} {
-        incr repeaters
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] $kind]
-        }
-      }
-    }
+  foreach entry $nets {
+    lassign $entry net driver_kind sinks loads
     set widest [expr {max($widest, $sinks)}]
     if {$driver_kind ne "port" && $sinks > 0 && $loads < $leaf_load_limit} {
       lappend leaves [list $net $loads]

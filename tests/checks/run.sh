@@ -5,62 +5,33 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases/checks
 good_odb=${CHEBBA_ODB:-$root/build/flow/3_place.odb}
-work=$(mktemp -d "${TMPDIR:-/tmp}/chebba-checks.XXXXXX")
 openroad="timeout 1800 openroad -no_init -exit -threads 4"
 # "place" runs only the cases that a placed database serves, as CI does;
 # "all" also needs the clock-tree and final databases
 stages=${CHEBBA_CHECK_STAGES:-all}
-passed=0
-failed=0
+source "$root/tests/lib.sh"
+work=$(temp_folder checks)
 
 echo "good database: $good_odb"
 echo "cases for: $stages"
 echo "work folder: $work"
 
-# Record one result line
-result() {
-  if [ "$1" = pass ]; then
-    passed=$((passed + 1))
-    echo "PASS  $2"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $2: $3"
-  fi
-}
-
-# Escape a name for use in a pattern
-literal() {
-  sed 's/[][\\.*^$+?(){}|]/\\&/g' <<< "$1"
-}
-
-# Compare a finished run's exit status and output with the expectation
-judge() {
-  local name=$1 outcome=$2 pattern=$3 status=$4
-  if [ "$outcome" = pass ] && [ $status -ne 0 ]; then
-    result fail "$name" "exit $status, expected 0 (log $work/$name.log)"
-  elif [ "$outcome" = fail ] && [ $status -eq 0 ]; then
-    result fail "$name" "exit 0, expected a failure (log $work/$name.log)"
-  elif ! grep -Eq -- "$pattern" "$work/$name.log"; then
-    result fail "$name" "no line matches '$pattern' (log $work/$name.log)"
-  else
-    result pass "$name"
-  fi
-}
-
 # Run a check script and compare its exit status and output with the expectation
 check() {
   local name=$1 outcome=$2 pattern=$3 script=$4
   shift 4
+  [ "$outcome" = pass ] && outcome=0
   env "$@" $openroad "$root/scripts/$script.tcl" > "$work/$name.log" 2>&1
-  judge "$name" "$outcome" "$pattern" $?
+  expect "$name" "$outcome" "$pattern" $?
 }
 
 # Run a shell check script with arguments, in a work folder of its own
 check_shell() {
   local name=$1 outcome=$2 pattern=$3 script=$4
   shift 4
+  [ "$outcome" = pass ] && outcome=0
   CHEBBA_XCHECK_WORK=$work/$name timeout 1800 "$root/scripts/$script" "$@" > "$work/$name.log" 2>&1
-  judge "$name" "$outcome" "$pattern" $?
+  expect "$name" "$outcome" "$pattern" $?
 }
 
 # Run a check script on a bad input. The case only counts when the same rule

@@ -7,11 +7,10 @@ ir_dir=${1:-${CHEBBA_IR_DIR:-$root/build/signoff/chebba_pid/ir}}
 good_odb=${2:-${CHEBBA_ODB:-$root/build/flow/6_final.odb}}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 tech_lef=${CHEBBA_TECH_LEF:-$flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
-work=${CHEBBA_CD_TEST_DIR:-$(mktemp -d "${TMPDIR:-/tmp}/chebba-current-density.XXXXXX")}
 jobs=${CHEBBA_CD_JOBS:-4}
 check="timeout 900 openroad -python -exit -no_init -threads 1 $root/scripts/current_density.py"
-passed=0
-failed=0
+source "$root/tests/lib.sh"
+work=${CHEBBA_CD_TEST_DIR:-$(temp_folder current-density)}
 started=$SECONDS
 
 mkdir -p "$work"
@@ -19,22 +18,6 @@ echo "current files: $ir_dir"
 echo "database: $good_odb"
 echo "technology LEF: $tech_lef"
 echo "work folder: $work"
-
-# Record one result line
-result() {
-  if [ "$1" = pass ]; then
-    passed=$((passed + 1))
-    echo "PASS  $2"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $2: $3"
-  fi
-}
-
-# Escape a text for use in a pattern
-literal() {
-  sed 's/[][\\.*^$+?(){}|]/\\&/g' <<< "$1"
-}
 
 # Make a case folder whose current files and logs link to the good ones
 case_dir() {
@@ -91,13 +74,7 @@ judge() {
   actual=$(cat "$work/$name.status" 2> /dev/null || echo none)
   echo "== $name: exit $actual"
   grep -E '^CURRENT DENSITY' "$work/$name.log" | sed 's/^/   /'
-  if [ "$actual" != "$status" ]; then
-    result fail "$name" "exit $actual, expected $status (log $work/$name.log)"
-  elif ! grep -Eq -- "$pattern" "$work/$name.log"; then
-    result fail "$name" "no line matches '$pattern' (log $work/$name.log)"
-  else
-    result pass "$name"
-  fi
+  expect "$name" "$status" "$pattern" "$actual"
 }
 
 # Check the inputs that every case is made from

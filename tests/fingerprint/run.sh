@@ -4,42 +4,21 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 good_odb=${CHEBBA_ODB:-$root/build/flow/6_final.odb}
-work=$(mktemp -d "${TMPDIR:-/tmp}/chebba-fingerprint.XXXXXX")
+source "$root/tests/lib.sh"
+work=$(temp_folder fingerprint)
 openroad="timeout 1800 openroad -no_init -exit"
 fingerprint=$work/good.fingerprint
 cells=$work/good_cells.txt
-passed=0
-failed=0
 unset CHEBBA_FINGERPRINT_MODE CHEBBA_FINGERPRINT_CELLS CHEBBA_FINGERPRINT_LIST CHEBBA_FINGERPRINT_SHOW
 
 echo "good database: $good_odb"
 echo "work folder: $work"
 
-# Record one result line
-result() {
-  if [ "$1" = pass ]; then
-    passed=$((passed + 1))
-    echo "PASS  $2"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $2: $3"
-  fi
-}
-
 # Run the fingerprint script and compare its exit status and output with the expectation
 check() {
   local name=$1 status=$2 pattern=$3 threads=$4
   shift 4
-  echo "running $name"
-  env "$@" $openroad -threads "$threads" "$root/scripts/fingerprint.tcl" > "$work/$name.log" 2>&1
-  local actual=$?
-  if [ $actual -ne "$status" ]; then
-    result fail "$name" "exit $actual, expected $status (log $work/$name.log)"
-  elif ! grep -Eq -- "$pattern" "$work/$name.log"; then
-    result fail "$name" "no line matches '$pattern' (log $work/$name.log)"
-  else
-    result pass "$name"
-  fi
+  run_case "$name" "$status" "$pattern" env "$@" $openroad -threads "$threads" "$root/scripts/fingerprint.tcl"
 }
 
 # Compare a database with a fingerprint, with the cell list of a mismatch in

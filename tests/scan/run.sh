@@ -16,39 +16,18 @@ fi
 chains=${2:-$chains}
 work=${SCAN_TEST_DIR:-$flow_dir/scan_tests}
 simulate=$root/scripts/scan_shift_sim.sh
-passed=0
-failed=0
+source "$root/tests/lib.sh"
 
 mkdir -p "$work"
 echo "good netlist: $good"
 echo "chains: $chains"
 echo "work folder: $work"
 
-# Record one result line
-result() {
-  if [ "$1" = pass ]; then
-    passed=$((passed + 1))
-    echo "PASS  $2"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $2: $3"
-  fi
-}
-
 # Run the simulation and compare its exit status and output with the expectation
 check() {
   local name=$1 status=$2 pattern=$3
   shift 3
-  echo "running $name"
-  SCAN_SIM_DIR=$work/$name "$simulate" "$@" > "$work/$name.log" 2>&1
-  local actual=$?
-  if [ $actual -ne "$status" ]; then
-    result fail "$name" "exit $actual, expected $status (log $work/$name.log)"
-  elif ! grep -Eq -- "$pattern" "$work/$name.log"; then
-    result fail "$name" "no line matches '$pattern' (log $work/$name.log)"
-  else
-    result pass "$name"
-  fi
+  run_case "$name" "$status" "$pattern" env SCAN_SIM_DIR="$work/$name" "$simulate" "$@"
 }
 
 # Alter one chain in a copy of the good netlist, then run the simulation on it

@@ -4,39 +4,19 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 good_odb=${CHEBBA_ODB:-$root/build/flow/3_place.odb}
-work=$(mktemp -d "${TMPDIR:-/tmp}/chebba-spares.XXXXXX")
 openroad="timeout 1800 openroad -no_init -exit -threads 4"
-passed=0
-failed=0
+source "$root/tests/lib.sh"
+work=$(temp_folder spares)
 
 echo "good database: $good_odb"
 echo "work folder: $work"
-
-# Record one result line
-result() {
-  if [ "$1" = pass ]; then
-    passed=$((passed + 1))
-    echo "PASS  $2"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $2: $3"
-  fi
-}
 
 # Run the report and compare its exit status and output with the expectation
 check() {
   local name=$1 status=$2 pattern=$3
   shift 3
-  echo "running $name"
-  env "$@" CHEBBA_SPARE_TABLE="$work/$name.csv" $openroad "$root/scripts/spare_report.tcl" > "$work/$name.log" 2>&1
-  local actual=$?
-  if [ $actual -ne "$status" ]; then
-    result fail "$name" "exit $actual, expected $status (log $work/$name.log)"
-  elif ! grep -Eq -- "$pattern" "$work/$name.log"; then
-    result fail "$name" "no line matches '$pattern' (log $work/$name.log)"
-  else
-    result pass "$name"
-  fi
+  run_case "$name" "$status" "$pattern" \
+    env "$@" CHEBBA_SPARE_TABLE="$work/$name.csv" $openroad "$root/scripts/spare_report.tcl"
 }
 
 # Make a bad database from the good one, then run the report on it. The case
