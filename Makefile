@@ -131,7 +131,7 @@ $(FLOW_DIR)/6_final.fingerprint: $(FLOW_DIR)/6_final.odb scripts/fingerprint.tcl
 # base layers of a metal-only ECO against the release's fingerprint
 # The ECO stage takes the stamp as a prerequisite, so it stops when its start
 # database differs from the release.
-BASE_FINGERPRINT ?= runs/release_1.1.fingerprint
+BASE_FINGERPRINT ?= runs/release_1.2.fingerprint
 BASE_CELLS ?=
 ECO_START_ODB ?= $(FLOW_DIR)/6_final.odb
 .PHONY: base-check

@@ -37,9 +37,38 @@ Inside the block, Metal1 rails follow the rows and join the TopMetal1
 straps (4 um wide, 60 um pitch). Metal5 straps (1.8 um wide, 37.8 um pitch)
 run under them. Each SRAM has its own Metal5 straps (2 um wide, 30 um
 pitch) across its Metal4 supply pins. Sign-off measured a static drop of
-0.802 mV (0.067%) on VDD and 0.808 mV (0.067%) on VSS in run r30, with the
-block drawing 68.64 mW on the workload at the typical corner (15.49 mW of
+0.628 mV (0.052%) on VDD and 0.674 mV (0.056%) on VSS in run r32, with the
+block drawing 68.69 mW on the workload at the typical corner (15.41 mW of
 it in the clock network).
+
+The DC current of each grid segment in the static analysis of run r32
+stays well within the technology's average current density limits.
+``scripts/current_density.py`` compares each segment of sign-off's current
+files with its width (wires) or its number of cuts (vias) times the limit
+of its layer in the technology LEF, and ``make signoff`` fails on any
+segment over its limit. The kit's process specification (section Maximum
+Current Densities) gives the cut limits in mA per via, and the check reads
+them so.
+
+==========  ===========  ===========
+Layer       Worst, VDD   Worst, VSS
+==========  ===========  ===========
+Metal1      0.173        0.273
+Via1        0.017        0.017
+Via2        0.017        0.017
+Via3        0.017        0.017
+Metal4      0.011        0.008
+Via4        0.017        0.017
+Metal5      0.021        0.011
+TopVia1     0.019        0.013
+TopMetal1   0.000        0.000
+==========  ===========  ===========
+
+The figures are ratios of current to limit. The worst segments are the
+cells' own supply pins on Metal1 (0.26 um wide). These are DC averages at
+the workload's power. Peak and RMS currents, the signal and clock nets,
+and the TopMetal1 straps, which the analysis feeds as ideal sources, are
+not checked.
 
 Clock
 -----
@@ -51,9 +80,9 @@ below, and your tree must balance the block's ``clk`` pin against it.
 ==============================  ===============  ===============
 Corner                          Insertion delay  Run
 ==============================  ===============  ===============
-Slow (1.08 V, 125 C)            2.656 ns         r30
-Typical (1.20 V, 25 C)          1.650 ns         r30
-Fast (1.32 V, -40 C)            1.098 ns         r30
+Slow (1.08 V, 125 C)            2.565 ns         r32
+Typical (1.20 V, 25 C)          1.594 ns         r32
+Fast (1.32 V, -40 C)            1.061 ns         r32
 ==============================  ===============  ===============
 
 Timing budgets
@@ -72,7 +101,7 @@ Interface       Input delay     Output delay     Load and driver
 ``scan_*``      10 ns at 40 ns  10 ns at 40 ns   20 fF, scan shift only
 ==============  ==============  ===============  ===================================
 
-The worst slack at each interface in run r30 is given below, for setup
+The worst slack at each interface in run r32 is given below, for setup
 at the slow corner and hold at the fast corner. It comes from
 ``scripts/interface_report.tcl`` (``make interface-report``) on the final
 database, which times one nominal extraction of the routed wires with the
@@ -81,11 +110,11 @@ capacitance scaled for each corner as sign-off scales it.
 ==================  ===========  ==========
 Interface           Setup slow   Hold fast
 ==================  ===========  ==========
-``trk_in_*`` in     0.884 ns     0.055 ns
-``trk_in_ready``    3.255 ns     0.276 ns
-``res_*``           2.707 ns     0.110 ns
-``evt_in``          2.495 ns     0.075 ns
-``evt_out``         2.990 ns     0.050 ns
+``trk_in_*`` in     0.333 ns     0.051 ns
+``trk_in_ready``    3.367 ns     0.222 ns
+``res_*``           2.787 ns     0.098 ns
+``evt_in``          2.405 ns     0.116 ns
+``evt_out``         2.958 ns     0.059 ns
 ==================  ===========  ==========
 
 Reset
@@ -112,7 +141,7 @@ Test
 ----
 
 Hold ``test_mode`` at 1 and pulse ``scan_en`` to shift the eight chains at
-25 MHz. In run r30 chains 0 and 1 hold 688 flip-flops and chains 2 to 7
+25 MHz. In run r32 chains 0 to 2 hold 688 flip-flops and chains 3 to 7
 hold 687, with every register clone on a chain. ``test_mode`` hands the
 flip-flops' resets to ``rst_n`` directly.
 Hold ``trk_in_*`` and ``evt_in`` constant from the first shift of a pattern
@@ -125,6 +154,28 @@ SRAM has its BIST enable, clock, strobes, address, data and mask inputs tied
 to 0, ``A_DLY`` tied to 1 as the datasheet requires, and its bit mask
 ``A_BM`` tied to all ones. The SRAM arrays are therefore not reachable from
 the scan chains or from any port.
+
+Spare cells
+-----------
+
+The block carries 80 groups of spare cells for a fix in metal alone. Each
+group holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a
+MUX2, an XOR2, a ``sg13g2_buf_2`` and one scan flip-flop
+(``sg13g2_sdfrbpq_1``), with four ``sg13g2_tielo`` cells that tie every
+input low. The outputs are open. The groups stand on a staggered grid over
+the logic column, both lane channels and the west strip, so that every
+standard cell lies within 101.1 um of a group's centre (run r32). The
+instances are named ``spare_gNN_ROLE``, and ``make spare-report`` lists
+them, their groups and, for each spare flip-flop, the nearest clock leaf
+with fewer than 8 loads. The spare flip-flop is off the clock tree and
+held in reset, so a fix that uses it must connect its clock, reset and
+enable as the design plan describes (Spare cells).
+
+A metal-only fix must start from the released base layers. ``make
+base-check`` compares a database with the release's placement fingerprint
+(``runs/release_1.2.fingerprint``) and stops where any instance's master,
+place or orientation differs. Release builds run every stage at 7 threads,
+whatever ``THREADS`` says.
 
 Hand-off views
 --------------
