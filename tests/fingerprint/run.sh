@@ -160,7 +160,8 @@ fi
 
 # a spare cell added, shown by the class counts without a base list
 if change_odb spare; then
-  compare spare 1 "^spares +0 +1  differs" CHEBBA_ODB="$work/spare.odb" CHEBBA_FINGERPRINT="$fingerprint"
+  spares=$(awk '$1 == "spares" {print $2}' "$fingerprint")
+  compare spare 1 "^spares +${spares:-none} +$((${spares:-0} + 1))  differs" CHEBBA_ODB="$work/spare.odb" CHEBBA_FINGERPRINT="$fingerprint"
   rm -f "$work/spare.odb"
 fi
 
