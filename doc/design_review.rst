@@ -98,7 +98,9 @@ Spare cells and metal-only fixes
 
 The plan for spare cells and metal-only fixes was reviewed against the
 released design in the same way. Rows 16 to 20 hold its findings. The run
-that covers each is still open.
+that covers each is given with it. Rows 16 and 20 close with the first
+metal-only fix, since they concern its stage and its sign-off
+configuration.
 
 Serious
 ~~~~~~~
@@ -114,11 +116,11 @@ Serious
    * - 16
      - The ECO stage rebuilds the base layers at the build's ``THREADS``, and builds at different thread counts were never compared. A rebuild at 8 threads of a base released at 7 places differently, the ECO picks other spares, and the ``frozen`` check compares only with that rebuilt start, so every check passes on a GDS that does not fit the base layers already made.
      - The base build's thread count is pinned, the base release commits a fingerprint of its instances (master, place and orientation, fill and ties included), and the ECO stage stops when its start differs.
-     - The fingerprint compare in the ECO stage, seen to stop once on a database with one cell moved. Run: open.
+     - The fingerprint compare in the ECO stage, seen to stop once on a database with one cell moved. Runs r33 and r34: the base build pinned at 7 threads, ``runs/release_1.2.fingerprint`` matched by r32 to r34, and the fingerprint tests (one cell moved by one site stops the compare; 19 of 19 at 82b0848 on their final database). The ECO stage itself: open.
    * - 17
      - The project's stitching and cloning scripts edit the database directly, so ``dont_touch`` does not bind them. With the spares placed before scan stitching, a tied clock stops the stitch script. Placed after it, two spare scan inputs on one shared tie net make the restitch read a scan link.
      - The stitch, restitch, cloning, clock tree register loops and tie sharing leave ``spare_*`` alone by name, and a spare's scan input gets a tie cell of its own.
-     - The scan shift simulation and scan order check of the closing run, with the spares off the chains by name. Run: open.
+     - The scan shift simulation and scan order check of the closing run, with the spares off the chains by name. Runs r33 and r34.
 
 Minor
 ~~~~~
@@ -134,11 +136,11 @@ Minor
    * - 18
      - The spares would take the cell count past release 1.1's figure unseen. Release 1.1 closed at 36,205 cells against at most 36,500, and 44 groups of 13 cells add about 570. A closing run at 36,800 cells meets every other figure while the cell figure lapses without notice.
      - The cells other than the spares, and the tie cells that only the spares use, stay at most 36,500. The spares are counted on a line of their own.
-     - The closing run's cell count by kind of cell. Run: open.
+     - The closing run's cell count by kind of cell. Runs r32 to r34: 36,210 cells without the spares and 1,280 spare cells (``runs/r32_release.rst``).
    * - 19
      - About 2% of the area, groups of two flip-flops and a reach of 100 um cannot all hold. A group with two flip-flops takes about 250 um2 with its ties, a 100 um reach over about 1.48 mm2 of standard-cell rows needs 70 to 80 groups, and the west strip beside the macros lies over 118 um from either lane channel.
      - One flip-flop per group, groups in the west strip too, about 2 to 2.5% of the standard-cell area, and the spare report prints the largest straight-line distance from a cell to its nearest group.
-     - The spare report of the closing run. Run: open.
+     - The spare report of the closing run. Runs r32 to r34: 80 groups, 2.3% of the area, 101.1 um at most from a cell to a group.
    * - 20
      - The ECO configuration fails its record check on its first run, because the sign-off record holds no row for ``chebba_pid_eco1`` and a check that cannot run fails.
      - The ECO's figures are recorded with ``--record`` on its first full database and committed, and the closing clean runs compare against them.

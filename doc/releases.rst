@@ -26,6 +26,13 @@ figures of the release.
      - Sign-off record
      - Command
      - Closing runs
+   * - 1.2 (candidate)
+     - 82b0848
+     - df2359c
+     - ec9c74d
+     - run r32's database
+     - ``make signoff`` (stages pinned at 7 threads)
+     - pending
    * - 1.1
      - c35237f (``release-1.1``)
      - df2359c
@@ -50,6 +57,96 @@ figures of the release.
 
 The stage inputs are the flow settings, the stage scripts and the
 constraints. ``THREADS`` is 8 by default.
+
+Release 1.2 (candidate)
+-----------------------
+
+Release 1.2 is not yet signed off. Its candidate is commit 82b0848. It adds 80 groups of
+spare cells to the base layout for fixes in metal alone, a check of the
+power grid's current density, and a placement fingerprint of the final
+database, with every stage pinned at 7 threads. The function, the RTL, the
+constraints and the outline are release 1.1's. The stage inputs are those
+of commit ec9c74d. Commit 2399413 adds the sign-off record that ``signoff
+run --record`` wrote on the final database of run r32, a build of the same
+stage inputs (``runs/r32_release.rst``), and commit 82b0848 mends a case of
+the fingerprint test.
+
+Runs r33 and r34 built 2399413 from clean checkouts. The sign-off command
+gave SIGNOFF PASS with 29 checks in both, on databases byte-identical to
+r32's, and every own script passed except the fingerprint test. Its case
+for an added spare expected the base to hold no spare, as release 1.1's
+database did. Commit 82b0848 reads the count from the fingerprint, and the
+test passes 19 of 19 on the same final database. Release 1.2 is declared
+once two ``make signoff`` runs of 82b0848 from clean checkouts pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim of 1.2
+     - Release 1.1 (r30, r31)
+     - Release 1.2 candidate (r32 to r34)
+   * - Setup at slow
+     - at least +0.05 ns
+     - +0.188 ns
+     - +0.105 ns
+   * - Hold, every corner
+     - at least +0.03 ns
+     - +0.050 ns
+     - +0.051 ns (fast, both modes)
+   * - Power at typical, workload
+     - at most 78.0 mW
+     - 68.64 mW
+     - 68.69 mW
+   * - Clock / sequential / combinational / macros
+     - clock at most 23.0 mW
+     - 15.49 / 22.90 / 14.75 / 15.50 mW
+     - 15.41 / 22.93 / 14.85 / 15.50 mW
+   * - Standard cells, final, without spares and fill
+     - at most 36,500
+     - 36,205
+     - 36,210
+   * - Spare cells (and their tie cells)
+     - about 70 to 80 groups, 2 to 2.5% of the area
+     - none
+     - 1,280 in 80 groups (320 tie cells), 15,386 um2
+   * - Largest distance from a cell to a group
+     - about 100 um
+     - none
+     - 101.1 um
+   * - Register fanout
+     - at most 22
+     - 19
+     - 19
+   * - Port skew, mission mode / scan shift
+     - at most 0.5 / 1.2 ns
+     - 0.394 / 0.548 ns
+     - 0.477 / 0.505 ns
+   * - Clock-pin slew at typical
+     - at most 150 ps
+     - 100.4 ps
+     - 93.1 ps
+   * - IR drop, VDD / VSS
+     - at most 3%
+     - 0.067% / 0.067%
+     - 0.052% / 0.056%
+   * - Current density, worst ratio
+     - at most 1
+     - 0.208 (VSS Metal1)
+     - 0.273 (VSS Metal1)
+   * - Wire length
+     -
+     - 2,769,430 um
+     - 2,795,192 um
+   * - DRC, LVS, scan shift
+     - clean, passes
+     - clean, passes
+     - clean, passes
+
+The setup margin fell from +0.188 to +0.105 ns, on the same SRAM read path
+(``runs/r32_release.rst``). The placement differs from release 1.1's
+wherever the spares stand, and the cause of the loss on this path was not
+examined further.
 
 Release 1.1
 -----------
@@ -216,6 +313,96 @@ What was open when release 1.1 was declared:
   release 1.0.1's figures (run r15). They have since been brought to
   release 1.1's database (run r30), and release 1.0.1's figures are kept
   below.
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification against release 1.1's figures, as the
+README gave them while 1.1 was the current release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.1
+     - Run, commit
+   * - Setup
+     - 7.5 ns at slow (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty, extracted
+     - +0.188 ns (SRAM read to ``rd_layer_q[0]_reg_clone3``)
+     - r30, r31, c35237f
+   * - Hold
+     - every corner, 0.05 ns uncertainty
+     - +0.050 ns at fast, both modes
+     - r30, r31, c35237f
+   * - Scan shift
+     - 25 MHz (40 ns)
+     - setup +25.94 ns at slow, hold +0.050 ns at fast
+     - r30, r31, c35237f
+   * - Placement slack
+     - no worse than -0.375 ns at placement, ideal clocks
+     - -0.131 ns (TNS -0.323 ns)
+     - r30, r31, c35237f
+   * - Tracklet input
+     - north edge, input delay 3.0 ns
+     - setup +0.884 ns, hold +0.055 ns
+     - r30, r31, c35237f
+   * - Result output
+     - south edge, output delay 3.75 ns, 50 fF
+     - setup +2.707 ns, hold +0.110 ns
+     - r30, r31, c35237f
+   * - Pass-through
+     - west to east, 3.4 ns in and out, exactly 2 cycles
+     - ``evt_in`` +2.495 / +0.075 ns, ``evt_out`` +2.990 / +0.050 ns (setup / hold); 2 cycles
+     - r30, r31, c35237f
+   * - Track throughput
+     - 12 cycles per six-layer track
+     - 12 (``bench_track_cycles``)
+     - r30, r31, c35237f
+   * - Track latency
+     - at most 20 cycles
+     - 17 (``bench_max_track_latency_cycles``)
+     - r30, r31, c35237f
+   * - Port skew
+     - port registers within 0.5 ns (func) and 1.2 ns (scan shift) of the mean
+     - 0.394 ns (``in_beat0_q[116]``), 0.548 ns (``wr_stage_word_q[111]``) at slow
+     - r30, r31, c35237f
+   * - Clock-pin slew
+     - 150 ps at typical
+     - 100.4 ps (``rd_part_q_reg_clone45``)
+     - r30, r31, c35237f
+   * - Register fanout
+     - at most 24 loads after routing
+     - 19 at most (antenna diodes counted)
+     - r30, r31, c35237f
+   * - Stage report
+     - worst slack of each stage at slow, routed
+     - every stage met, worst ``rd`` +0.188 ns (runs/r30_stages.rst)
+     - r30, r31, c35237f
+   * - Outline
+     - rectangle 1.6:1, 52% starting utilization, die at most 1,976,000 um2
+     - 1,777.92 x 1,111.32 um (1.600), 51.4% entering placement
+     - r30, r31, c35237f
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - no signal net above Metal5, nothing on TopMetal2
+     - r30, r31, c35237f
+   * - Static IR drop
+     - 3% per rail
+     - 0.067% on VDD (0.802 mV) and on VSS (0.808 mV)
+     - r30, r31, c35237f
+   * - Scan, clock gating
+     - full scan, eight chains within one flip-flop; clock gating
+     - 5,498 flip-flops on 8 chains of 687 to 688, in list order, shift passes; 282 clock gates in the RTL, 597 placed
+     - r30, r31, c35237f
+   * - Electrical
+     - Liberty's and the SDC's limits
+     - no pin over; SRAM input edge 0.373 of 0.595 ns, SRAM load 55.1 of 64 fF, fanout 8 of 8
+     - r30, r31, c35237f
+   * - Routing, DRC, LVS
+     - clean
+     - 0 router and antenna violations; DRC passes (862 rules); LVS passes (107,176 instances, 36,550 nets, 475 ports)
+     - r30, r31, c35237f
 
 Release 1.0.1
 -------------

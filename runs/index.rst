@@ -493,9 +493,42 @@ the record that describes them.
      - 36,205
      - 1,097,766
      - ``r28_release.rst``
+   * - r32 spare cells: stage scripts of 63a50a5, 7 threads, synthesis netlist of r30; record run on its final database
+     - 63a50a5
+     - GDS, full sign-off run with ``--record`` (SIGNOFF PASS, 29 checks)
+     - +0.105
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 37,490 (1,280 spares)
+     - 1,112,920
+     - ``r32_release.rst``
+   * - r33 clean clone: make final of ec9c74d, then make signoff of 2399413 in the same folder, 7 threads
+     - 2399413
+     - GDS, full sign-off run (SIGNOFF PASS, record 19 of 19); own scripts: the fingerprint test failed (case for a base without spares)
+     - +0.105
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 37,490 (1,280 spares)
+     - 1,112,920
+     - ``r32_release.rst``
+   * - r34 the same as r33, side by side with it: the same databases as r32 and r33, ``5_route_global.odb`` aside
+     - 2399413
+     - GDS, full sign-off run (SIGNOFF PASS, as r33); own scripts as r33
+     - +0.105
+     - 0.000
+     - +0.051
+     - 0
+     - DRC and LVS pass
+     - 37,490 (1,280 spares)
+     - 1,112,920
+     - ``r32_release.rst``
 
 Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10 to r18 and r20 give sign-off's figures;
-r22 and r26 to r31 give sign-off's figures;
+r22 and r26 to r34 give sign-off's figures;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

@@ -17,6 +17,16 @@ off.** `make signoff` of a clean checkout of c35237f at 7 threads gave SIGNOFF
 PASS (29 checks, record 19 of 19) and passed every own script in runs r30 and
 r31, which gave the same databases ([runs/r28_release.rst](runs/r28_release.rst)).
 
+**Release 1.2 is a candidate, not yet signed off.** Commit 82b0848 adds 80
+groups of spare cells, a check of the grid's current density and a placement
+fingerprint, with every stage pinned at 7 threads. On its databases (runs r32
+to r34, byte-identical) the sign-off command gives SIGNOFF PASS with 29 checks
+and every own script passes, the fingerprint test run alone at 82b0848. Its
+`make signoff` has not yet run from a clean checkout: r33 and r34 built
+2399413, whose fingerprint test failed on a case written for a database
+without spares, mended in 82b0848
+([doc/releases.rst](doc/releases.rst), [runs/r32_release.rst](runs/r32_release.rst)).
+
 | Target | Specification | Release 1.1 | Run, commit |
 | --- | --- | --- | --- |
 | Setup | 7.5 ns at slow (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty, extracted | +0.188 ns (SRAM read to `rd_layer_q[0]_reg_clone3`) | r30, r31, c35237f |
@@ -85,12 +95,14 @@ The project needs these tools, as installed on the build machine:
 `make test` runs what CI checks (through `.ci/run`): the model's self-test and
 the committed cases, the sign-off command's `lock`, `design`, `bench` and
 `mutants`, the flow through placement with the command's early run on it, and
-the own floorplan, stage and density scripts with their bad-input tests.
+the own floorplan, stage, density and spare scripts with their bad-input tests.
 `make signoff` builds the flow to GDS, runs the sign-off command and every own
 script on the final database, writes the verdicts to
 `build/flow/reports/signoff_summary.txt` and fails unless all pass. A stage
-reruns only when the content of its inputs changes. `THREADS` (default 8) pins
-the thread count, and `build/` may be a link to a folder elsewhere.
+reruns only when the content of its inputs changes. Every stage runs at 7
+threads (`BASE_THREADS`), since another thread count places other cells.
+`THREADS` (default 8) sets the sign-off command, the own checks and the tests,
+and `build/` may be a link to a folder elsewhere.
 
 | Command | What it does |
 | --- | --- |
@@ -99,6 +111,7 @@ the thread count, and `build/` may be a link to a folder elsewhere.
 | `make clone-table`, `make interface-report`, `make diode-census` | `runs/clones.csv` from the run's register and clock-gate clone reports; worst setup and hold slack of each interface (`reports/6_final_interfaces.rpt`); each register's logic loads, scan load and antenna diodes, and the most diodes by span (`reports/6_final_diodes.rpt`) |
 | `make compare-builds OTHER=dir` | DEF, netlist and GDS (without time stamps) against the flow folder of another build |
 | `make power-estimate POWER_ODB=db [POWER_SPEF=spef] [ACTIVITY=file]` | Power at typical of any stage's database with the workload activity of an earlier sign-off run, an estimate to compare builds by and not a check |
+| `make spare-report`, `make spare-map`, `make base-check` | Spare cells by kind, their groups, the largest distance from a cell to a group and the nearest clock leaf of each spare flip-flop (`reports/6_final_spares.rpt`), with a map of the groups; the final database against the release's placement fingerprint, which stops where any instance differs |
 | `make handoff` | Hand-off views of `6_final.odb` in `build/handoff/`, described in the integration notes ([doc/integration.rst](doc/integration.rst)) |
 
 The own checks measure what the sign-off command does not, print their
@@ -116,6 +129,7 @@ serves (`CHEBBA_CHECK_STAGES=place`).
 | `scripts/clock_report.tcl`, `scripts/clock_spread.tcl` | Insertion delay and skew of flip-flops, buffer macros and table macros at slow and fast, and utilization; arrival spread at slow after a global route of a clock tree database, with the pins beyond 0.4 ns (an estimate with no rule) |
 | `scripts/scan_shift_sim.sh` | Traces each scan link back through buffers and delay cells and fails a chain out of the order of `reports/scan_chains.txt`, then shifts two patterns through every chain and checks them at `scan_out` after exactly the chain length |
 | `scripts/xcheck_sim.sh` | Four-state Icarus run of the RTL and a netlist from an all-unknown start: `trk_in_ready` and `res_valid` known and `res_data` at 0 after reset, with flip-flop outputs delayed 0.1 ns because zero-delay cells behind clock buffers lose bits |
+| `scripts/spare_report.tcl`, `scripts/current_density.py`, `scripts/fingerprint.tcl` | Spare cells: every input tied within its group, outputs open, tie nets within 8 pins, cells without spares at most 36,500; each power grid segment's current in sign-off's static analysis against its layer's DC limit in the technology LEF (cuts per via); a digest of every instance's master, place and orientation |
 | `scripts/correlation.tcl`, `scripts/diode_census.tcl`, `scripts/compare_builds.py` | Slack of the 100 worst endpoints at global route against extraction, with each net's resistance and capacitance; diodes per register by span, for the cloning budget; two builds' views |
 
 The block is hardened flat, so sign-off's timing of the final database covers
