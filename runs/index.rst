@@ -526,9 +526,20 @@ the record that describes them.
      - 37,490 (1,280 spares)
      - 1,112,920
      - ``r32_release.rst``
+   * - r35 size check of a fresh synthesis against a plan of 31,000 cells
+     - d831c7a
+     - synthesis; sign-off size check PASS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 32,486
+     - --
+     - ``r35_size.rst``
 
 Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10 to r18 and r20 give sign-off's figures;
-r22 and r26 to r34 give sign-off's figures;
+r22 and r26 to r34 give sign-off's figures; r35 gives the size check's alone;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys
