@@ -69,7 +69,7 @@ Minor
      - Fix
      - Covered by
    * - 10
-     - A configuration packet stops the read side for about 14 cycles (11 in the RTL as built). At 12 lanes the read rate equals the peak input rate, so the backlog stays until the input pauses, and reloading both tables during traffic fills most of the buffer.
+     - A configuration packet stops the read side for about 14 cycles (11 in the RTL as built). At 12 lanes the read rate equals the peak input rate, so the backlog stays until the input pauses. Reloading both tables during traffic fills the buffer, and ``trk_in_ready`` then holds the sender back.
      - The interface document states the cost, and tables are meant to be loaded while the input is idle.
      - Bench run ``config`` measures the stall per packet (``FIGURE config_stall_cycles``); run ``backpressure`` loads both tables during traffic until ``trk_in_ready`` falls.
    * - 11

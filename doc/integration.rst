@@ -133,8 +133,8 @@ Bring-up
 
 The configuration is undefined after power-up. After the first reset, send
 the six gain packets, the threshold packet and the 64 table packets while
-the input is idle, then wait until the packets have drained (about 11
-cycles each, plus one cycle for each table entry) before sending tracks. A
+the input is idle, then wait until the packets have drained (11 cycles
+each, plus one cycle for each table entry) before sending tracks. A
 later reset keeps the configuration, so reload only what changes.
 
 Test
@@ -152,8 +152,7 @@ lists them as static in that mode. In mission mode tie ``scan_en``,
 The SRAMs' built-in test ports are not brought out. Inside the block, each
 SRAM has its BIST enable, clock, strobes, address, data and mask inputs tied
 to 0, ``A_DLY`` tied to 1 as the datasheet requires, and its bit mask
-``A_BM`` tied to all ones. The SRAM arrays are therefore not reachable from
-the scan chains or from any port.
+``A_BM`` tied to all ones. Scan therefore does not test the SRAM arrays.
 
 Spare cells
 -----------

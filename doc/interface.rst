@@ -35,6 +35,9 @@ Port                   Dir    Width      Description
 ``scan_out``           out    8          Scan chain outputs, tied low in the RTL and stitched by the flow
 =====================  =====  =========  =====================================================
 
+In mission mode ``clk`` may stop in either phase and restart, and may run
+slower than 133 MHz with each phase at least 3.75 ns.
+
 A beat is accepted at a rising edge of ``clk`` at which ``trk_in_valid`` and
 ``trk_in_ready`` are both high. ``trk_in_ready`` does not depend on
 ``trk_in_valid``. The sender may hold or drop a beat while ``trk_in_ready`` is
@@ -205,8 +208,10 @@ The configuration is undefined after power-up. Load every gain layer, the
 thresholds and both tables before you rely on a result. A reset keeps the
 applied configuration: gains, thresholds and both tables. Packets that are
 still in the buffer or being applied when the reset is asserted are lost, so
-send them again. A table block that was being written may be partly
-written.
+send them again. A packet that was being applied may be partly applied.
+A packet has surely taken effect once a result has come out for a track
+with a tracklet sent after it. After a reset, send again every packet for
+which none had.
 
 Ordering
 --------
@@ -230,17 +235,18 @@ Read and write on one buffer bank in one cycle       The read goes first. The wo
 Configuration packet against tracklets in flight     Stream order, as above.
 Table write against a lookup                         Cannot meet: lookups have drained before a table is written.
 Two packets for one register or table entry          The later one in stream order wins.
-Buffer full                                          ``trk_in_ready`` falls. No beat is lost or duplicated.
+Buffer full                                          ``trk_in_ready`` falls. No beat is lost or duplicated. Outside reset, ``trk_in_ready`` falls only when all 256 slots are taken, a packet whose beat 0 has been accepted holding one.
 Tag change or falling layer against an open track    The open track closes first.
 Reset against a beat                                 No beat is accepted while ``rst_n`` is low or until ``trk_in_ready`` rises after the release.
 Reset against the block's state                      See `Reset`_.
 ===================================================  ==========================================================
 
-Each configuration packet stops the read side for about 11 cycles at 12
-lanes, plus one cycle for each table entry that it writes. At the full input rate the read
+Each configuration packet stops the read side for 11 cycles, plus one
+cycle for each table entry that it writes. At the full input rate the read
 side has no spare cycles, so that stall stays as a backlog in the buffer
 until the input pauses. Load the tables while the input is idle: loading
-both tables (64 packets) during traffic fills most of the 256 slots.
+both tables (64 packets) during traffic fills the buffer, and
+``trk_in_ready`` then holds the sender back.
 
 Throughput and latency
 ----------------------
@@ -256,7 +262,7 @@ Latency is counted in rising edges. A beat accepted at edge 0 has latency
 =========================  ========  ======================================================================
 Figure                     Value     Condition
 =========================  ========  ======================================================================
-Track latency              17 or 18  From the last beat of a track that ends with ``trk_in_last`` to its result, buffer empty, 12 lanes. 18 when the previous tracklet's read delays the write. At most 20.
+Track latency              17 or 18  From the last beat of a track that ends with ``trk_in_last`` to its result, buffer empty (no earlier packet waits to be read when the track's last beat is accepted), 12 lanes. 18 when the previous tracklet's read delays the write. At most 20.
 Pass-through latency       2         Exactly, in every cycle, through a reset too
 Track interval             12        Cycles between results of back-to-back six-layer tracks at the full input rate
 =========================  ========  ======================================================================
@@ -273,8 +279,10 @@ on sending and receiving while it is low.
   the minimum length. It lets the synchronizer's two stages and the
   registered ``trk_in_ready`` settle.
 * Release is synchronous. The block leaves reset at the second rising edge
-  after ``rst_n`` rises, and ``trk_in_ready`` rises at most four edges after
-  ``rst_n`` rises. A beat presented earlier simply waits.
+  after ``rst_n`` rises. A receiver first samples ``trk_in_ready`` high at
+  the fourth rising edge after ``rst_n`` rises, one edge later where
+  ``rst_n`` rises inside the synchronizer's setup and hold window. A beat
+  presented earlier simply waits.
 
 A reset discards the contents of the charge buffer, every tracklet and
 packet in flight, a beat 0 that waits for its beat 1, the open track and
@@ -295,4 +303,6 @@ Every flip-flop is a scan flip-flop in one of eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` = 1 shifts the chains at
 25 MHz. The clock gates take ``scan_en`` as their test enable, so every
 flip-flop is clocked while shifting. In mission mode hold ``scan_en`` and
-``test_mode`` at 0.
+``test_mode`` at 0. Scan shift overwrites every flip-flop and can write both
+tables, so after test mode, reset the block and load the whole configuration
+again.
