@@ -150,8 +150,8 @@ route-reports: $(FLOW_DIR)/5_route.odb
 		$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route_stages.log
 
 # tests that CI runs
-.PHONY: test test-model test-function test-flow test-checks test-scan test-spares test-fingerprint
-test: test-model test-function test-flow test-checks test-scan test-spares
+.PHONY: test test-model test-function test-reset test-flow test-checks test-scan test-spares test-fingerprint
+test: test-model test-function test-reset test-flow test-checks test-scan test-spares
 	@echo "make test: every check passed"
 
 test-model:
@@ -160,6 +160,9 @@ test-model:
 
 test-function:
 	signoff run signoff/chebba_pid.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+test-reset:
+	bash tests/reset/run.sh
 
 test-flow: place
 	signoff run signoff/chebba_pid.toml --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
@@ -236,7 +239,7 @@ spare-map: spare-report
 	STAGE=6_final klayout -zz -r scripts/spare_map.py 2>&1 | tee $(FLOW_DIR)/logs/6_final_spare_map.log
 
 # own checks on the final database
-.PHONY: xcheck fanout-report clock-report interface-report
+.PHONY: xcheck fanout-report clock-report interface-report reset-report
 xcheck: $(FLOW_DIR)/6_final.odb
 	CHEBBA_XCHECK_WORK=$(FLOW_DIR)/xcheck scripts/xcheck_sim.sh $(FLOW_DIR)/6_final.v 2>&1 | tee $(FLOW_DIR)/logs/6_final_xcheck.log
 
@@ -269,6 +272,13 @@ compare-builds: $(FLOW_DIR)/6_final.gds
 interface-report: $(FLOW_DIR)/6_final.odb
 	CHEBBA_ODB=$< CHEBBA_INTERFACE_REPORT=$(FLOW_DIR)/reports/6_final_interfaces.rpt \
 		$(OPENROAD) scripts/interface_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_interfaces.log
+
+# timing of the reset's assertion to the pins that outlive it, one corner in each session
+reset-report: $(FLOW_DIR)/6_final.odb
+	for corner in slow typ fast; do \
+	  CHEBBA_ODB=$< CHEBBA_CORNER=$$corner CHEBBA_RESET_REPORT=$(FLOW_DIR)/reports/6_final_reset_$$corner.rpt \
+	    $(OPENROAD) scripts/reset_assertion.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final_reset_$$corner.log || exit 1; \
+	done
 
 clock-report: $(FLOW_DIR)/6_final.odb
 	CHEBBA_ODB=$< CHEBBA_CLOCK_REPORT=$(FLOW_DIR)/reports/6_final_clock.rpt CHEBBA_THREADS=$(THREADS) \
@@ -303,6 +313,11 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.fin
 	  $(OPENROAD) scripts/stage_report.tcl; \
 	step interface_report env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_INTERFACE_REPORT=$(FLOW_DIR)/reports/6_final_interfaces.rpt \
 	  $(OPENROAD) scripts/interface_report.tcl; \
+	for corner in slow typ fast; do \
+	  step reset_assertion_$$corner env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_CORNER=$$corner \
+	    CHEBBA_RESET_REPORT=$(FLOW_DIR)/reports/6_final_reset_$$corner.rpt $(OPENROAD) scripts/reset_assertion.tcl; \
+	done; \
+	step reset_proofs env CHEBBA_RESET_PROOFS_WORK=$(FLOW_DIR)/reset_proofs scripts/reset_proofs.sh; \
 	step scan_shift scripts/scan_shift_sim.sh $(FLOW_DIR)/6_final.v; \
 	step xcheck env CHEBBA_XCHECK_WORK=$(FLOW_DIR)/xcheck scripts/xcheck_sim.sh $(FLOW_DIR)/6_final.v; \
 	step register_fanout env CHEBBA_ODB=$(FLOW_DIR)/6_final.odb CHEBBA_FANOUT_REPORT=$(FLOW_DIR)/reports/6_final_fanout.rpt \

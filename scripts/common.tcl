@@ -68,6 +68,17 @@ proc is_repeater {master} {
   return $repeater($name)
 }
 
+# Stop unless a SPEF has its nominal capacitance unit, which the corners
+# scale. The calling script defines cannot_run.
+proc require_nominal_spef {spef_file} {
+  set stream [open $spef_file]
+  set head [read $stream 4096]
+  close $stream
+  if {![regexp -line {^\*C_UNIT +1 +PF *$} $head]} {
+    cannot_run "$spef_file is not a nominal SPEF (no *C_UNIT 1 PF line)"
+  }
+}
+
 # Stop unless the parasitics cover every driven net. The calling script
 # defines cannot_run.
 # The clock tree's dummy loads drive no net, so outputs without a net or

@@ -60,12 +60,7 @@ dict for {corner files} $corner_views {
 # The nominal SPEF is read into each corner through a copy in a scratch
 # folder whose capacitance unit carries that corner's scale.
 source [file join $root flow scripts rc.tcl]
-set stream [open $spef_file]
-set head [read $stream 4096]
-close $stream
-if {![regexp -line {^\*C_UNIT +1 +PF *$} $head]} {
-  cannot_run "$spef_file is not a nominal SPEF (no *C_UNIT 1 PF line)"
-}
+require_nominal_spef $spef_file
 set scratch [file join [setting TMPDIR /tmp] chebba_interfaces.[pid]]
 file mkdir $scratch
 set scaled_spef [file join $scratch [file tail $spef_file]]

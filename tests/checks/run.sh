@@ -239,6 +239,31 @@ else
   echo "NOT RUN  routed interface report cases: they need the final database (CHEBBA_CHECK_STAGES=all)"
 fi
 
+# reset assertion report
+# On the placed database the fast corner, whose slack the placement leaves
+# wide, serves the cases; the slow corner's slack is judged on the routed
+# database. Constraints without the clear arcs leave the kept pins untimed,
+# and a late rst_n makes them fail.
+check reset_placed pass "^PASS: the assertion of rst_n is timed and met" reset_assertion \
+  CHEBBA_ODB="$good_odb" CHEBBA_SPEF=placement CHEBBA_CORNER=fast
+check_bad reset_no_clear_arcs reset_placed "^listed ports +34 +34 " "^FAIL: [0-9]+ kept pins have no constrained path" \
+  reset_assertion CHEBBA_ODB="$good_odb" CHEBBA_SPEF=placement CHEBBA_CORNER=fast CHEBBA_SDC="$cases/reset_no_clear_arcs.sdc"
+check_bad reset_late reset_placed "^PASS: the assertion" "^FAIL: [0-9]+ kept pins have negative slack" \
+  reset_assertion CHEBBA_ODB="$good_odb" CHEBBA_SPEF=placement CHEBBA_CORNER=fast CHEBBA_SDC="$cases/reset_late.sdc"
+check reset_no_corner fail "cannot run: unknown corner" reset_assertion CHEBBA_ODB="$good_odb" CHEBBA_CORNER=typical
+if [ "$stages" = all ]; then
+  for corner in slow typ fast; do
+    check reset_routed_$corner pass "^PASS: the assertion of rst_n is timed and met" reset_assertion \
+      CHEBBA_ODB="$routed_odb" CHEBBA_CORNER=$corner
+  done
+  check_bad reset_garbled_spef reset_routed_slow "^listed ports +34 +34 " "cannot run: SPEF: " reset_assertion \
+    CHEBBA_ODB="$routed_odb" CHEBBA_SPEF="$work/garbled.spef"
+  check_bad reset_scaled_spef reset_routed_slow "^listed ports +34 +34 " "cannot run: .* is not a nominal SPEF" \
+    reset_assertion CHEBBA_ODB="$routed_odb" CHEBBA_SPEF="$work/scaled.spef"
+else
+  echo "NOT RUN  routed reset assertion cases: they need the final database (CHEBBA_CHECK_STAGES=all)"
+fi
+
 # reset X check
 check_shell xcheck_good pass "^xcheck: PASS" xcheck_sim.sh "$good_odb"
 if grep -Eq "^spare flip-flops: ([0-9]+) \(by name spare_\*\), left out of the scan load, \1 held in reset" \

@@ -94,8 +94,9 @@ The project needs these tools, as installed on the build machine:
 
 `make test` runs what CI checks (through `.ci/run`): the model's self-test and
 the committed cases, the sign-off command's `lock`, `design`, `bench` and
-`mutants`, the flow through placement with the command's early run on it, and
-the own floorplan, stage, density and spare scripts with their bad-input tests.
+`mutants`, the reset proofs, the flow through placement with the command's
+early run on it, and the own floorplan, stage, density, spare and reset
+timing scripts with their bad-input tests.
 `make signoff` builds the flow to GDS, runs the sign-off command and every own
 script on the final database, writes the verdicts to
 `build/flow/reports/signoff_summary.txt` and fails unless all pass. A stage
@@ -108,7 +109,7 @@ and `build/` may be a link to a folder elsewhere.
 | --- | --- |
 | `make synth`, `make floorplan`, `make place` | ORFS synthesis (`build/flow/1_synth.v`); floorplan, scan replacement and power grid (`2_floorplan.odb`); placement, clock-gate and register cloning, scan stitching, repair and the stage and density reports (`3_place.odb`) |
 | `make cts`, `make route`, `make eco`, `make final` | Clock tree, routing, two ECO rounds on the extracted wires (`5_eco`, `5_eco2`), fill and GDS (`build/flow/6_final.gds`) |
-| `make clone-table`, `make interface-report`, `make diode-census` | `runs/clones.csv` from the run's register and clock-gate clone reports; worst setup and hold slack of each interface (`reports/6_final_interfaces.rpt`); each register's logic loads, scan load and antenna diodes, and the most diodes by span (`reports/6_final_diodes.rpt`) |
+| `make clone-table`, `make interface-report`, `make reset-report`, `make diode-census` | `runs/clones.csv` from the run's register and clock-gate clone reports; worst setup and hold slack of each interface (`reports/6_final_interfaces.rpt`); the reset assertion's timing at slow, typical and fast (`reports/6_final_reset_*.rpt`); each register's logic loads, scan load and antenna diodes, and the most diodes by span (`reports/6_final_diodes.rpt`) |
 | `make compare-builds OTHER=dir` | DEF, netlist and GDS (without time stamps) against the flow folder of another build |
 | `make power-estimate POWER_ODB=db [POWER_SPEF=spef] [ACTIVITY=file]` | Power at typical of any stage's database with the workload activity of an earlier sign-off run, an estimate to compare builds by and not a check |
 | `make spare-report`, `make spare-map`, `make base-check` | Spare cells by kind, their groups, the largest distance from a cell to a group and the nearest clock leaf of each spare flip-flop (`reports/6_final_spares.rpt`), with a map of the groups; the final database against the release's placement fingerprint, which stops where any instance differs |
@@ -128,6 +129,8 @@ serves (`CHEBBA_CHECK_STAGES=place`).
 | `scripts/region_density.tcl`, `scripts/register_fanout.tcl` | Density of the west strip, both lane channels and the thirds of the logic column, and every register's loads through buffers and inverters against 24 (reset synchronizer outside the rule) |
 | `scripts/clock_report.tcl`, `scripts/clock_spread.tcl` | Insertion delay and skew of flip-flops, buffer macros and table macros at slow and fast, and utilization; arrival spread at slow after a global route of a clock tree database, with the pins beyond 0.4 ns (an estimate with no rule) |
 | `scripts/scan_shift_sim.sh` | Traces each scan link back through buffers and delay cells and fails a chain out of the order of `reports/scan_chains.txt`, then shifts two patterns through every chain and checks them at `scan_out` after exactly the chain length |
+| `scripts/reset_assertion.tcl` | Timing of the assertion of `rst_n` at one corner (`CHEBBA_CORNER` slow, typ or fast, each in a session of its own) to the pins whose values outlive the reset: `trk_in_ready`, `res_valid`, `res_data`, the inputs of both table macros and the enables of the configuration clock gates, found in the netlist through combinational and clear arcs; each must have a constrained path for setup and hold with no negative slack |
+| `scripts/reset_proofs.sh` | Two SAT proofs on the RTL that the reset's exceptions rest on: while `rst_n` is low the table macros' enables, the configuration gates' enables and the three ports hold their reset values whatever the registers without a clear hold, and the synchronizer's second stage never falls at a clock edge (induction) |
 | `scripts/xcheck_sim.sh` | Four-state Icarus run of the RTL and a netlist from an all-unknown start: `trk_in_ready` and `res_valid` known and `res_data` at 0 after reset, with flip-flop outputs delayed 0.1 ns because zero-delay cells behind clock buffers lose bits |
 | `scripts/spare_report.tcl`, `scripts/current_density.py`, `scripts/fingerprint.tcl` | Spare cells: every input tied within its group, outputs open, tie nets within 8 pins, cells without spares at most 36,500; each power grid segment's current in sign-off's static analysis against its layer's DC limit in the technology LEF (cuts per via); a digest of every instance's master, place and orientation |
 | `scripts/correlation.tcl`, `scripts/diode_census.tcl`, `scripts/compare_builds.py` | Slack of the 100 worst endpoints at global route against extraction, with each net's resistance and capacitance; diodes per register by span, for the cloning budget; two builds' views |
