@@ -120,9 +120,16 @@ Interface           Setup slow   Hold fast
 Reset
 -----
 
-``rst_n`` is asynchronous. Its assertion must reach the block within one
-clock period, and its release is synchronized inside the block. Hold it low
-across at least two rising edges of ``clk``. A reset clears the control
+While ``clk`` runs, drive ``rst_n`` from a register on ``clk``: each of its
+edges must reach the block within 1.0 ns of the rising edge that launches
+it, counted from the mean clock arrival at the block's registers like the
+other inputs' budgets. With ``clk`` stopped its assertion is free. The
+mission constraints give ``rst_n`` this budget and time its assertion
+through the synchronizer and the reset tree to ``trk_in_ready``,
+``res_valid``, ``res_data``, every input of both table macros and the
+enables of the configuration registers' clock gates, so that these settle
+before the next edge. The release is synchronized inside the block. Hold
+``rst_n`` low across at least two rising edges of ``clk``. A reset clears the control
 state, drops ``trk_in_ready`` and ``res_valid``, sets ``res_data`` to 0 and
 discards every track and result in flight. The configuration is kept, and
 the event-data pass-through is not reset. The interface document gives the
@@ -202,4 +209,7 @@ chip's own metal fill and judge density on the chip.
 Each Liberty model is written in a session that loads its own corner alone,
 from the mission-mode constraints without input drivers and without the
 on-chip derates, because your own timing applies both. The SDC carries port
-budgets resolved against the block's clock tree at the slow corner.
+budgets resolved against the block's clock tree at the slow corner. The
+``func`` SDC ends with ``sta::set_preset_clr_arcs_enabled 1``, the OpenSTA
+setting under which it times the assertion of ``rst_n`` through the
+flip-flops' clear arcs; a timer without it leaves those paths out.

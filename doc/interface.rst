@@ -19,7 +19,7 @@ Ports
 Port                   Dir    Width      Description
 =====================  =====  =========  =====================================================
 ``clk``                in     1          Clock, 133 MHz (7.5 ns) in mission mode, 25 MHz in scan shift
-``rst_n``              in     1          Reset, active low, asserted asynchronously, released through a two-stage synchronizer
+``rst_n``              in     1          Reset, active low, from a register on ``clk`` while ``clk`` runs, released through a two-stage synchronizer
 ``trk_in_data``        in     128        Tracklet or configuration beat
 ``trk_in_valid``       in     1          Beat valid
 ``trk_in_sop``         in     1          Asserted with beat 0 of every tracklet and configuration packet
@@ -273,8 +273,16 @@ Reset
 ``rst_n`` is the only reset. It resets the block alone: the neighbours may go
 on sending and receiving while it is low.
 
-* Assertion is asynchronous. Every control flip-flop clears at once,
-  ``trk_in_ready`` and ``res_valid`` fall, and ``res_data`` becomes 0.
+* While ``clk`` runs, drive ``rst_n`` from a register on ``clk``, so that
+  each of its edges reaches the block within 1.0 ns of the rising edge that
+  launches it. This is the reset's input budget, counted like the other
+  inputs' from the mean clock arrival at the block's registers. With
+  ``clk`` stopped, ``rst_n`` may fall at any time.
+* Assertion clears every control flip-flop at once, without waiting for an
+  edge. Before the next rising edge ``trk_in_ready`` and ``res_valid`` are
+  low, ``res_data`` is 0, neither table takes an access and no
+  configuration register loads, so of the tables only the entries of a
+  block that was being written can have changed.
 * Hold ``rst_n`` low across at least two rising edges of ``clk``. This is
   the minimum length. It lets the synchronizer's two stages and the
   registered ``trk_in_ready`` settle.

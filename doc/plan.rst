@@ -176,6 +176,27 @@ bypassed, so the tester controls the flip-flops' resets. The reset network
 is a buffered tree timed by recovery and removal and is outside the register
 fanout rule.
 
+In mission mode the chip drives ``rst_n`` from a register on ``clk``, and
+the constraints give it an input budget of 1.0 ns with its hold check. The
+timer then traces the flip-flops' clear arcs, which it leaves out by
+default, so that the assertion is timed through the synchronizer and the
+reset tree to the pins whose values outlive the reset: ``trk_in_ready``,
+``res_valid`` and ``res_data``, every input of both table macros and the
+enables of the configuration registers' clock gates. Its paths to the other
+registers, stage clock gates and buffer macros are cut, since those hold
+only what the reset clears or discards. Two proofs on the RTL
+(``scripts/reset_proofs.sh``) carry the cuts: while ``rst_n`` is low the
+kept pins hold the values that stop every table access and configuration
+load, and the synchronizer's second stage never falls at a clock edge, so
+the timer's paths that begin with such a fall are cut as well.
+``scripts/reset_assertion.tcl`` times the assertion to the kept pins at one
+corner and fails where one is untimed or late. The cut to registers
+without a clear rests on reasoning: such a register can take a changing
+value at the first edge after the assertion, and only the interface's
+statement that the reset discards that data, tested by the bench's resets
+in mid-traffic on the RTL, covers what follows. In scan shift ``rst_n``
+stays asynchronous, bounded to one period without a hold check.
+
 Clock tree
 ~~~~~~~~~~
 

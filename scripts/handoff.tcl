@@ -132,6 +132,14 @@ switch $view {
     read_mode $mode
     set file $out_dir/${design}_$mode.sdc
     write_sdc -no_timestamp $file
+    # write_sdc leaves out the timer setting under which the mode times the
+    # reset's assertion through the flip-flops' clear arcs, so add it.
+    if {[sta::preset_clr_arcs_enabled]} {
+      set stream [open $file a]
+      puts $stream "# The assertion of rst_n is timed through the flip-flops' clear arcs."
+      puts $stream "sta::set_preset_clr_arcs_enabled 1"
+      close $stream
+    }
     set written [list $file]
   }
 }

@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the scan ports stand in the RTL with scan_out tied low"
 
+# reset budget of the interface specification (Reset): while clk runs, the
+# chip drives rst_n from a register on clk within 1.0 ns of the edge
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
 # reset
 [[crossing]]
 scheme = "reset"

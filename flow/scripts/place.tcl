@@ -73,6 +73,10 @@ source [file join [file dirname [info script]] share_ties.tcl]
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Read the constraints again, because the reset's exceptions list register
+# and clock-gate pins, and the clones made above need theirs.
+read_constraints
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -match_cell_footprint
