@@ -46,7 +46,7 @@ input_ns = [0.0, 1.0]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+reason = "assertion from a register on clk while clk runs, and free while clk is stopped; release through the two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"
