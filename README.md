@@ -27,6 +27,19 @@ and every own script passes, the fingerprint test run alone at 82b0848. Its
 without spares, mended in 82b0848
 ([doc/releases.rst](doc/releases.rst), [runs/r32_release.rst](runs/r32_release.rst)).
 
+**The head of main is not signed off.** Since 82b0848 the mission
+constraints time the assertion of `rst_n`: the chip drives it from a
+register on `clk` within 1.0 ns while `clk` runs, and its assertion is timed
+through the synchronizer and reset tree to `trk_in_ready`, `res_valid`,
+`res_data`, both table macros and the configuration clock gates (interface
+specification, Reset). Run r36 laid this out (a6f5cd7). Its `make signoff`
+passed every own script, the three reset timing reports among them (worst
+kept pin +0.319 ns at slow), but the sign-off command gave SIGNOFF FAIL on
+one item: port skew 0.525 ns against 0.5 ns at slow on 11 tracklet input
+registers, now listed in `signoff/pending` and not yet mended. Setup
++0.058 ns and hold +0.047 ns, 69.40 mW, 37,766 standard cells with the
+spares ([runs/r36_reset.rst](runs/r36_reset.rst)).
+
 | Target | Specification | Release 1.1 | Run, commit |
 | --- | --- | --- | --- |
 | Setup | 7.5 ns at slow (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty, extracted | +0.188 ns (SRAM read to `rd_layer_q[0]_reg_clone3`) | r30, r31, c35237f |
@@ -59,6 +72,12 @@ What is closed in release 1.1:
 - The power, clock power and cell aims of release 1.1.
 - Sign-off with nothing waived (`signoff/pending` is empty).
 - Repeatable builds: r28 to r31 and a clean build of 49f5efe give the same final database.
+
+What is open at the head of main:
+
+- Port skew at slow in r36's layout (above), so the head has no SIGNOFF PASS.
+- The cut of the reset assertion's paths to registers without a clear rests
+  on reasoning and the bench's RTL resets, not on a timed simulation.
 
 What is open in release 1.1:
 
