@@ -113,8 +113,11 @@ passed and one failed:
 The miss is on tracklet input registers, not on the reset: the clock tree
 stage left the port registers at most 0.370 ns after the mean, and the
 routed clock wires added the rest (release 1.1 had 0.394 ns). It stands in
-``signoff/pending``, so the same databases would give SIGNOFF OPEN; no run
-has shown that. Every own script passed, the summary:
+``signoff/pending``. A second run of the sign-off command on the same
+databases, with that row listed (``signoff run signoff/chebba_pid.toml``,
+14 jobs), gave ``SIGNOFF OPEN chebba_pid (not signed off): 29 passed; open:
+clocks`` with record 19 of 19. Every own script passed in ``make signoff``,
+the summary:
 
 .. code-block:: text
 

@@ -36,7 +36,8 @@ specification, Reset). Run r36 laid this out (a6f5cd7). Its `make signoff`
 passed every own script, the three reset timing reports among them (worst
 kept pin +0.319 ns at slow), but the sign-off command gave SIGNOFF FAIL on
 one item: port skew 0.525 ns against 0.5 ns at slow on 11 tracklet input
-registers, now listed in `signoff/pending` and not yet mended. Setup
+registers, now listed in `signoff/pending` and not yet mended; with that row
+a second run of the command on the same databases gave SIGNOFF OPEN. Setup
 +0.058 ns and hold +0.047 ns, 69.40 mW, 37,766 standard cells with the
 spares ([runs/r36_reset.rst](runs/r36_reset.rst)).
 
