@@ -74,6 +74,141 @@ puts "Scan enable tree: [llength $scan_enable_nets] nets left alone"
 set before [instance_states]
 global_route -start_incremental
 
+# port registers near the mean arrival
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock
+# arrival at slow. A clock gate's clone that the clock tree hangs on a late
+# leaf, followed by a buffer for its slow edge, brought input registers 0.55
+# ns after the mean once routed. Measured on the previous round's extracted
+# wires, before this round changes any net: where a port register's clock
+# comes over 0.4 ns after the mean of all registers, the clock pin at the top
+# of its run of buffers (its clock gate's, or its own where no gate stands
+# above it) moves up the ungated tree to the nearest earlier net that brings
+# it within 0.25 ns of the mean, without passing 0.1 ns before it. The new
+# net's driver must lie within 150 um and keep at most 8 loads. The nets that
+# change are routed again below; until then the timer sees them without wires.
+set port_limit 0.4
+set port_target 0.25
+set port_early -0.1
+set dbu [$block getDbUnitsPerMicron]
+set port_reach [expr {150 * $dbu}]
+
+proc clock_pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# The clock pin at the top of a register's run of buffers: the clock
+# gate's, or the register's own where the run reaches a net of the ungated
+# tree first.
+proc clock_mover {register} {
+  set iterm [$register findITerm CLK]
+  set top $iterm
+  for {set step 0} {$step < 100} {incr step} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $top
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match *gcp* $master_name]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match sg13g2_buf_* $master_name]} {
+      return $top
+    }
+    set iterm [$inst findITerm A]
+  }
+  error "clock mover: no top above [$register getName]"
+}
+
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]] && ![is_spare $inst]} {
+    lappend register_arrivals [clock_pin_arrival [$inst findITerm CLK]]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+
+# port registers, as the late clocks step below finds them
+proc port_register_names {} {
+  set skipped [lmap pin [concat [get_property [all_clocks] sources] [get_ports -quiet {scan_* test_mode rst_n}]] {get_full_name $pin}]
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
+  set outputs [lmap port [all_outputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
+  set names [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $names
+}
+set port_names [port_register_names]
+
+# the latest port register under each mover
+set movers [dict create]
+set port_worst 0.0
+foreach name [dict keys $port_names] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set late [expr {[clock_pin_arrival [$inst findITerm CLK]] - $mean_arrival}]
+  set port_worst [expr {max($port_worst, $late)}]
+  if {$late <= $port_limit} {
+    continue
+  }
+  set mover [clock_mover $inst]
+  set key "[[$mover getInst] getName]/[[$mover getMTerm] getName]"
+  if {![dict exists $movers $key] || [lindex [dict get $movers $key] 1] < $late} {
+    dict set movers $key [list $mover $late]
+  }
+}
+set clock_moved {}
+dict for {key entry} $movers {
+  lassign $entry mover late
+  set arrival [clock_pin_arrival $mover]
+  lassign [$mover getAvgXY] found x y
+  set net [$mover getNet]
+  set best NULL
+  for {set step 0} {$step < 100} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      break
+    }
+    set pull [expr {$arrival - [clock_pin_arrival $source]}]
+    if {$late - $pull < $port_early} {
+      break
+    }
+    lassign [$source getAvgXY] found source_x source_y
+    if {abs($source_x - $x) + abs($source_y - $y) > $port_reach || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set best $net
+    set best_pull $pull
+    if {$late - $pull <= $port_target} {
+      break
+    }
+  }
+  if {$best eq "NULL"} {
+    puts [format "port register clock: %s, %.3f ns late, no earlier net within reach" $key $late]
+    continue
+  }
+  set old_net [$mover getNet]
+  $mover disconnect
+  $mover connect $best
+  lappend clock_moved $old_net $best
+  puts [format "port register clock: %s, %.3f ns late, moved from %s to %s, %.3f ns earlier" \
+    $key $late [$old_net getName] [$best getName] $best_pull]
+}
+puts [format "Port registers: %d, latest %.3f ns after the mean of %.3f ns, %d clock pins moved up the tree" \
+  [dict size $port_names] $port_worst $mean_arrival [expr {[llength $clock_moved] / 2}]]
+
 # slow clock edges
 # Give a leaf net that runs round the macro column a buffer among its slow
 # registers. Only edges over 0.18 ns at slow are mended, because a tighter
@@ -120,22 +255,6 @@ set late_ends [lmap path [find_timing_paths -path_delay max -group_path_count 20
   get_full_name [get_property $path endpoint]
 }]
 
-# Return the names of the registers that launch or capture on paths from
-# the mission inputs or to the outputs. The clock, the reset, the scan ports
-# and test_mode are left out.
-proc port_register_names {} {
-  set skipped [lmap pin [concat [get_property [all_clocks] sources] [get_ports -quiet {scan_* test_mode rst_n}]] {get_full_name $pin}]
-  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
-  set outputs [lmap port [all_outputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
-  set names [dict create]
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
-    if {![get_property $pin is_port]} {
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  return $names
-}
-set port_names [port_register_names]
 set port_skipped 0
 foreach name [lsort -unique $late_ends] {
   set pin [get_pins $name]
@@ -309,6 +428,9 @@ foreach inst $locked {
 # Drop the wires of every net on a new, resized or moved cell, so that the
 # router rebuilds them.
 set touched {}
+foreach net $clock_moved {
+  dict set touched [$net getName] $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
