@@ -321,6 +321,18 @@ macro column. In each ECO round, a leaf net whose clock pins see an edge
 over 0.18 ns at the slow corner gets an ``sg13g2_buf_8`` at the centre of
 its slow registers.
 
+Such a buffer after a clock gate's clone, on a late leaf of the tree, can
+bring port registers past the 0.5 ns that sign-off allows: in run r36 it
+left 11 tracklet input registers 0.525 ns after the mean at sign-off. So
+each ECO round first measures the port registers on the previous round's
+extracted wires, before it changes any net. Where one comes over 0.4 ns
+after the mean of all registers at slow, the clock pin at the top of its
+run of buffers (its clock gate's, or its own where no gate stands above
+it) moves up the ungated tree to the nearest earlier net that brings it
+within 0.25 ns of the mean, without passing 0.1 ns before it, whose driver
+lies within 150 um and keeps at most 8 loads. Both nets are routed again
+in the same round.
+
 The ECO also borrows time for registers that miss setup at their input
 while their output has at least 1 ns of slack, such as the registers
 behind the SRAM read. Their clock pins leave the leaf net for a chain of
@@ -586,7 +598,7 @@ Stage              Target                Work
 ``3_place``        ``make place``        Port buffers, global placement, read registers at the macro pins, clock gate and register cloning, shared tie cells, scan chains, electrical and setup repair
 ``4_cts``          ``make cts``          Clock tree, gated leaves merged and sized, clock fanout split, clock pins moved off macro-stack crossings, port registers near the mean, macro clocks, long-wire repair, leaf driver upsizing, channel buffers, scan chains by clock arrival, setup and hold repair
 ``5_route``        ``make route``        Global route, macro pin buffers, repair at global route, antenna repair, detailed route, extraction
-``5_eco``          ``make eco``          First repair round on the extracted wires, routing only the nets that it changed
+``5_eco``          ``make eco``          First repair round on the extracted wires: port registers near the mean, slow clock edges, late clocks, port and macro pin buffers, slow edges, setup and hold, routing only the nets that it changed
 ``5_eco2``         ``make eco``          Second round, on the first round's wires
 ``6_final``        ``make final``        Fill, routing and antenna checks, netlist, DEF, GDS, extraction, Liberty limit report
 =================  ====================  ==========================================================================================

@@ -548,9 +548,20 @@ the record that describes them.
      - 37,766 (1,280 spares)
      - 1,119,410
      - ``r36_reset.rst``
+   * - r37 port registers near the mean by the ECO rounds; make signoff
+     - c0a1449
+     - GDS, full sign-off run (SIGNOFF PASS, 30 checks, port skew 0.447 ns at slow); own scripts all pass
+     - +0.051
+     - 0.000
+     - +0.047
+     - 0
+     - DRC and LVS pass
+     - 37,785 (1,280 spares)
+     - 1,119,653
+     - ``r37_ports.rst``
 
 Runs r03, r04, r05b, r06b, r06c, r07c, r08, r08d, r10 to r18 and r20 give sign-off's figures;
-r22, r26 to r34 and r36 give sign-off's figures; r35 gives the size check's alone;
+r22, r26 to r34, r36 and r37 give sign-off's figures; r35 gives the size check's alone;
 r05a and r07a give the flow's own figure after their first ECO round
 (setup and hold at the worst corner, with extracted parasitics), and r07b,
 r08b, r08c and r09 the flow's figure after the repair at global route. Cells count standard cells without the six macros (synthesis: as Yosys

@@ -27,19 +27,21 @@ and every own script passes, the fingerprint test run alone at 82b0848. Its
 without spares, mended in 82b0848
 ([doc/releases.rst](doc/releases.rst), [runs/r32_release.rst](runs/r32_release.rst)).
 
-**The head of main is not signed off.** Since 82b0848 the mission
-constraints time the assertion of `rst_n`: the chip drives it from a
-register on `clk` within 1.0 ns while `clk` runs, and its assertion is timed
-through the synchronizer and reset tree to `trk_in_ready`, `res_valid`,
-`res_data`, both table macros and the configuration clock gates (interface
-specification, Reset). Run r36 laid this out (a6f5cd7). Its `make signoff`
-passed every own script, the three reset timing reports among them (worst
-kept pin +0.319 ns at slow), but the sign-off command gave SIGNOFF FAIL on
-one item: port skew 0.525 ns against 0.5 ns at slow on 11 tracklet input
-registers, now listed in `signoff/pending` and not yet mended; with that row
-a second run of the command on the same databases gave SIGNOFF OPEN. Setup
-+0.058 ns and hold +0.047 ns, 69.40 mW, 37,766 standard cells with the
-spares ([runs/r36_reset.rst](runs/r36_reset.rst)).
+**The head of main has SIGNOFF PASS on run r37's layout; it is not a release.** Since
+82b0848 the mission constraints time the assertion of `rst_n`: the chip
+drives it from a register on `clk` within 1.0 ns while `clk` runs, and its
+assertion is timed through the synchronizer and reset tree to
+`trk_in_ready`, `res_valid`, `res_data`, both table macros and the
+configuration clock gates (interface specification, Reset). Run r36 laid
+this out (a6f5cd7) and missed port skew at slow (0.525 ns against 0.5 ns
+on 11 tracklet input registers). From c0a1449 each ECO round moves the
+clock gate of a port register over 0.4 ns late up the clock tree; run r37
+rebuilt the ECO rounds and the final stage on r36's routed database, and
+its `make signoff` gave SIGNOFF PASS (30 checks, record 19 of 19, port
+skew 0.447 ns at slow) and passed every own script, the three reset timing
+reports among them (worst kept pin +0.328 ns at slow). Setup +0.051 ns and
+hold +0.047 ns, 69.40 mW, 37,785 standard cells with the spares
+([runs/r37_ports.rst](runs/r37_ports.rst)).
 
 | Target | Specification | Release 1.1 | Run, commit |
 | --- | --- | --- | --- |
@@ -76,7 +78,10 @@ What is closed in release 1.1:
 
 What is open at the head of main:
 
-- Port skew at slow in r36's layout (above), so the head has no SIGNOFF PASS.
+- Port skew at slow has 0.053 ns of margin in r37, on two ingress gate
+  clones that the ECO step leaves, their earlier nets lying over 150 um away.
+- r37 was built from r36's routed database; a build of c0a1449 from
+  synthesis in an empty folder has not yet been compared with it.
 - The cut of the reset assertion's paths to registers without a clear rests
   on reasoning and the bench's RTL resets, not on a timed simulation.
 
